@@ -269,7 +269,8 @@ upd_ready         the two-entry update queue will have room, and no
                   its bank.
 prb_ready         always, once the core is out of reset and the mirror
                   clear is done
-wbb_ready         no state-changing pull is pending and no WBB entry is
+wbb_ready         no state-changing pull is pending, no eviction beat waits
+                  in the skid register (below) and no WBB entry is
                   pinned. While an entry is pinned, ready rises only for a
                   request that was already waiting in the previous cycle,
                   touches no pinned entry and did not meet a pull handshake
@@ -281,6 +282,15 @@ cdat_ready        the block's one-beat skid register is empty
 The hold of ``upd_ready`` and ``wbb_ready`` starts at a decision that would
 change the line's state, before its replay check, so both can be low for one
 cycle at a decision that then replays.
+
+An eviction beat (``cdat_kind`` 1) waits in the skid register when its
+handshake in cycle C leaves ``cdat_ready`` low in C+1. ``wbb_ready`` is then low
+for every request from C+2 up to and including the first cycle after C in which
+``cdat_ready`` is high, and follows the other rules in C+1. A pulled beat in the
+skid register does not hold ``wbb_ready``. The hold lasts 62 cycles at most,
+because the beat waits only for write-back reads, and a core reset ends it.
+Without the hold, the beat's report could set a beat bit of a later allocation
+of its entry.
 
 - The two beats of a line are consecutive transfers on ``cdat_``, beat 0 first,
   and no beat of another line comes between them. Valid may be low for some
@@ -445,7 +455,9 @@ free         invalid               invalid (refused while pinned)
 ============ ===================== =========================================
 
 An allocate of an entry that is already valid replaces it, and a free of a
-free entry changes nothing. A ``prb_index`` of PRB_DEPTH or more is accepted,
+free entry changes nothing. For the WBB such an allocate breaks an obligation of
+the cache, and an eviction beat of the old line may then set a beat bit of the
+new one. A ``prb_index`` of PRB_DEPTH or more is accepted,
 changes nothing and counts in PROTO_COUNT.
 
 A pinned WBB entry is unpinned once the second row of its line (row 2i+1) has
@@ -592,6 +604,12 @@ before D2H Resp valid.
    * - Snoop and a WBB free after the decision on row 3
      - The entry is pinned, and its free is accepted only after its second
        row is read and its notice is accepted.
+   * - WBB free or allocate and an eviction beat waiting in the skid register
+     - No WBB change of any entry is accepted while the beat waits and in the
+       cycle after it is written. A free of the beat's entry can be accepted in
+       C+1, but the allocate that follows comes after the beat has been written
+       and reported, so a snoop never sees a beat of an earlier allocation of
+       the entry.
    * - Pull and an eviction or refill of its way
      - Before the handshake of a state-changing pull no update or WBB change is
        accepted. For a SnpCur data pull, the cache may evict and refill the
@@ -653,6 +671,8 @@ The cache must:
   and hold each line in at most one way.
 - Stop using the way's copy of a line at the line's WBB allocate, so that the
   WBB entry alone holds the device's copy from then on.
+- Allocate a WBB entry only while it is free, that is, after core reset or
+  once its free has been accepted.
 - Send DirtyEvict after its eviction update has been accepted, send both
   beats of a dirty eviction after its WBB allocate, and post the WBB free only
   after the entry's GO-WritePull (any of the five GO messages) and, for a
