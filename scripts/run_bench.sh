@@ -12,12 +12,16 @@ while getopts "j:n" option; do
 done
 shift $((OPTIND - 1))
 
-if [ ! -f tb/otoro_srg_tb.sv ]; then
+# TB_DIR, RTL_DIR and BENCH_OUT name patched copies, and BENCH_DESIGN a design file
+# whose run list replaces the one below.
+tb_dir=${TB_DIR:-tb}
+rtl_dir=${RTL_DIR:-rtl}
+if [ ! -f "$tb_dir/otoro_srg_tb.sv" ]; then
   echo "run from the project root" >&2
   exit 2
 fi
 
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 obj="$out/obj"
 mkdir -p "$out/logs"
 
@@ -37,17 +41,21 @@ runs=(
   "+test=random +seed=6"
 )
 
+if [ -n "${BENCH_DESIGN:-}" ]; then
+  mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$BENCH_DESIGN")
+fi
+
 # BUILD
 sources=(
-  tb/cells/*.sv
-  tb/macros/*.sv
-  rtl/*.sv
-  tb/srg_ref_model.sv
-  tb/otoro_srg_tb.sv
+  "$tb_dir"/cells/*.sv
+  "$tb_dir"/macros/*.sv
+  "$rtl_dir"/*.sv
+  "$tb_dir"/srg_ref_model.sv
+  "$tb_dir"/otoro_srg_tb.sv
 )
 if [ "$build" = 1 ]; then
   verilator --binary --timing -j "$jobs" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    -Itb --top-module otoro_srg_tb -Mdir "$obj" "${sources[@]}" > "$out/build.log" 2>&1 || {
+    -I"$tb_dir" --top-module otoro_srg_tb -Mdir "$obj" "${sources[@]}" > "$out/build.log" 2>&1 || {
       tail -30 "$out/build.log"
       echo "build failed, see $out/build.log"
       exit 1
