@@ -54,23 +54,18 @@
     "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=opcodes +seed=1",
-      "+test=conflicts +seed=2",
-      "+test=dirty +seed=3",
-      "+test=ordering +seed=4",
-      "+test=full +seed=1",
-      "+test=ahb +seed=1",
-      "+test=resets +seed=1",
-      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=parity +seed=1",
-      "+test=random +seed=5",
-      "+test=random +seed=6",
-      "+test=skid_race +seed=1",
-      "+test=skid_pulled +seed=1",
-      "+test=skid_clean +seed=1",
-      "+test=skid_reset +seed=1",
-      "+test=skid_direct +seed=1"
+      "+test=workload +seed=1 +eco_rule=1",
+      "+test=opcodes +seed=1 +eco_rule=1",
+      "+test=conflicts +seed=2 +eco_rule=1 +then=skid_direct",
+      "+test=dirty +seed=3 +eco_rule=1 +then=skid_race,skid_clean",
+      "+test=ordering +seed=4 +eco_rule=1",
+      "+test=full +seed=1 +eco_rule=1 +then=skid_longest",
+      "+test=ahb +seed=1 +eco_rule=1",
+      "+test=resets +seed=1 +eco_rule=1 +then=skid_reset",
+      "+test=resets +seed=2 +eco_rule=1 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=parity +seed=1 +eco_rule=1 +then=skid_pulled",
+      "+test=random +seed=5 +eco_rule=1",
+      "+test=random +seed=6 +eco_rule=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -18,7 +18,7 @@ ECO_SCAN_CHAINS := $(ECO_BACKEND_DIR)/scan_chains.txt
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 
 .PHONY: eco eco-sources eco-synth eco-layout eco-equivalence eco-handoff eco-bench eco-checks \
-        eco-signoff eco-check-lef
+        eco-signoff eco-check-lef eco-race-release
 
 # PATCHED COPIES
 $(ECO_DIR)/rtl.done: $(call stamp,eco-rtl,$(RTL) eco/rtl.patch)
@@ -119,6 +119,20 @@ eco: eco-sources eco-synth eco-layout eco-equivalence eco-handoff
 # The patched testbench on the patched RTL: the twelve runs and the new cases.
 eco-bench: eco-sources
 	TB_DIR=$(ECO_DIR)/tb RTL_DIR=$(ECO_DIR)/rtl BENCH_OUT=$(ECO_DIR)/bench BENCH_DESIGN=eco/design.json bash scripts/run_bench.sh
+
+# The race cases on release 1.0's RTL must fail with the old line's chunk, and the
+# twelve runs must still pass there. The logs stay in build/eco/bench-1.0.
+ECO_RACE_CASES := skid_race skid_clean
+
+eco-race-release: eco-sources
+	TB_DIR=$(ECO_DIR)/tb RTL_DIR=rtl BENCH_OUT=$(ECO_DIR)/bench-1.0 bash scripts/run_bench.sh
+	for case in $(ECO_RACE_CASES); do \
+	  if TB_DIR=$(ECO_DIR)/tb RTL_DIR=rtl BENCH_OUT=$(ECO_DIR)/bench-1.0 bash scripts/run_bench.sh -n "+test=$$case +seed=1" > /dev/null; then \
+	    echo "FAIL $$case passes on release 1.0"; exit 1; fi; \
+	  grep -m1 "holds the previous line" $(ECO_DIR)/bench-1.0/logs/test_$${case}_seed_1.log \
+	    || { echo "FAIL $$case: no wrong chunk reported on release 1.0"; exit 1; }; \
+	  echo "PASS $$case fails on release 1.0"; \
+	done
 
 # PROJECT CHECKS ON THE ECO DATABASE
 # The same checks as for release 1.0, on the ECO's files. They run in a second make

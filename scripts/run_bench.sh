@@ -84,8 +84,12 @@ run_one() {
 export -f run_one
 export out obj
 
+# An argument names tests of the run list, or is a whole plusargs line.
 selected=()
 if [ $# -gt 0 ]; then
+  for wanted in "$@"; do
+    case "$wanted" in +*) selected+=("$wanted") ;; esac
+  done
   for entry in "${runs[@]}"; do
     for wanted in "$@"; do
       case "$entry" in *"test=$wanted"*) selected+=("$entry") ;; esac
