@@ -3,7 +3,9 @@ Design review
 
 Each finding below is a concrete case that the first plan failed. The plan
 was changed for every finding except DR-11 and DR-16. R2-1 to R2-6 came from a
-second pass over the changed plan, and M-1 from the message model. The fixes
+second pass over the changed plan, and M-1 from the message model. ECO-1 was
+found in the released RTL, and E-2 to E-5 and F-2 to F-5 came from two reviews
+of the rule that release 1.1 adds for it. The fixes
 are in the design plan and in the Interface document. Tests are testbench runs
 (``+test=NAME``), the message and pipeline models, and flow runs, named as in
 their run records. A run marked "to be run" has not run yet, and a directed test
@@ -236,3 +238,80 @@ marked "to be written" does not exist yet.
        ``upd_``, a second snoop answers RspIHitI with no pull, the eviction
        accepted in each of eight cycles around it) and ``+test=full`` (every
        WBB entry taken and PULLED).
+   * - ECO-1
+     - Reads win the write-back memory. Beat 1 of a dirty eviction of WBB
+       entry i is taken while up to four row 3 lines are read, so it waits in
+       the skid register. The cache has GO-WritePull for i and frees it, the
+       free is accepted because i is not pinned, and i is allocated for a
+       dirty line Y. The skid beat then writes row 2i+1 with the old line, and
+       its report sets beat 1 of Y's entry after the allocate cleared it. Y's
+       beat 0 arrives, a snoop to Y decides on row 3 and the host gets the old
+       line's second chunk.
+     - high
+     - Release 1.1 holds ``wbb_ready`` low for every request from the second
+       cycle after such a beat's handshake until ``cdat_ready`` rises again
+       (interface, Handshakes). The change is an ECO of the routed database.
+     - ``+test=skid_race`` (fails on release 1.0), ``+test=skid_clean``,
+       write-back model (finds the race on release 1.0's rule), run eco-1.1
+   * - E-2
+     - The cache allocates WBB entry i again without a free, in the cycle of
+       beat 1's handshake. The allocate is accepted whatever the ready rule,
+       because ready for that cycle was set in the cycle before, and the
+       beat's report then sets a bit of the new entry.
+     - medium
+     - New cache obligation: allocate a WBB entry only while it is free.
+     - The testbench's cache model asserts the obligation in every run
+   * - E-3
+     - A hold from the beat's handshake cycle would add a path from the
+       ``cdat_`` pins, which carry the thinnest setup margin, into
+       ``wbb_ready`` and a low cycle after every eviction beat.
+     - low
+     - The hold comes from the registered skid state alone.
+     - Run eco-1.1 (slack of the ready register 24.4 ps before, 16.1 ps
+       after, in the router's own timing)
+   * - E-4
+     - A rule stated through internal events (the beat's write and report)
+       cannot be checked at the ports.
+     - low
+     - The interface states the hold through ``cdat_ready``: from C+2 up to
+       the first cycle after C with ``cdat_ready`` high.
+     - Port check in every run of the patched testbench, a failure with
+       ``+eco_rule=1``
+   * - E-5
+     - A write to a data memory while its output holds a read for the D2H
+       Data register would corrupt the waiting chunk if the memory did not
+       keep its output on a write. The hold makes such writes more frequent.
+     - low
+     - The plan states the output hold as a requirement on both data
+       memories.
+     - The testbench's memory models keep the output on a write. A directed
+       case for it is to be written.
+   * - F-2
+     - The hold starts at C+2. Safety in C+1 rests on E-2, and safety in C on
+       the fact that a beat goes to the skid register only during a
+       write-back read, when a row 3 pin already limits ``wbb_ready``.
+     - medium
+     - Both are stated, the second in the RTL at the ready register.
+     - E-2's assertion, ``+test=skid_direct``, ``+test=skid_race`` (free
+       offered in C+1 and C+2). The cycle C rule is not checked by a test,
+       because the ports do not show the write-back memory.
+   * - F-3
+     - Across a core reset the port statement of the hold is not exact:
+       ``cdat_ready`` and ``wbb_ready`` rise together after the mirror clear.
+     - low
+     - The interface says that a core reset ends the hold.
+     - ``+test=skid_reset``
+   * - F-4
+     - With four row 3 lines the skid register holds a beat for at most eight
+       cycles, too short for a clean allocate and free to come between, so a
+       test at that size passes on release 1.0.
+     - low
+     - The race test fills enough lines to hold the beat nine cycles or more,
+       and fails if no round does.
+     - ``+test=skid_race`` (figure ``skid_hold_max_cycles``)
+   * - F-5
+     - The hold stalls every WBB allocate and free, for 62 cycles at most.
+     - low
+     - The bound is stated in the interface. Notices, ``upd_`` and ``prb_``
+       are not held.
+     - ``+test=skid_longest`` (figure ``skid_hold_longest_cycles``)

@@ -47,6 +47,34 @@ The view SDC files are the functional mode without ``set_driving_cell``,
 because the model would otherwise count the slow library's driver into
 every arc.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's routed layout with one functional ECO (interface,
+Handshakes). ``make eco`` writes its views into ``build/eco/handoff/``, with
+the same file names and the same writers as above, from release 1.0's routed
+database as ``make`` rebuilds it. What the NIC top sees change:
+
+================== ==========================================================
+View               Change from release 1.0
+================== ==========================================================
+ports              ``wbb_ready`` is low in more cycles: from the second cycle
+                   after an eviction beat goes to the skid register until
+                   ``cdat_ready`` is high again, 62 cycles at most. The cache
+                   must also allocate a WBB entry only while it is free.
+LEF                none (compared byte for byte with release 1.0's by
+                   ``make eco-checks``)
+netlist and GDS    one two-input NOR replaced by a three-input NOR in its
+                   place, one NOR2 added, six nets routed again
+timing models      setup arcs of ``upd_data``, ``upd_valid``, ``wbb_valid``
+                   and ``wbb_index`` up to 8.4 ps longer at SS and 5.4 ps at
+                   FF, and the hold arc of ``wbb_valid`` up to 6.6 ps shorter,
+                   because these ports reach the WBB ready register through
+                   the new gate; every other arc within 0.5 ps
+scan chains        none, the ECO adds no register
+SPEF and SDC       the new nets; the constraints are unchanged
+================== ==========================================================
+
 Timing models
 -------------
 

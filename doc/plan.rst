@@ -238,6 +238,17 @@ dirty snoops keeps D2H Data busy at one chunk per cycle. The staging slot
 table offers the lowest free slot and holds it until chunk 1 of its line has
 left.
 
+The macro output holds the last row read until the next read, and serves as
+the read stage register, so a write to the same macro while a read waits for
+the D2H Data register must leave the output unchanged. The testbench's models
+of both data macros behave so. The kit's abstract and Liberty say nothing about
+the output on a write, so this is a requirement on the memories that we cannot
+check against the kit.
+
+From release 1.1 on, an eviction beat that waits in the skid register holds
+``wbb_ready`` low until it has been written, so that its report cannot reach a
+later allocation of its WBB entry (interface, Handshakes).
+
 The kit's Liberty for these macros is typical only. Every figure that rests on
 them is an estimate, and the constraints give them 10% derates either way on
 top of the corner's. The kit's behavioural model of the 256x34 ORs writes and
@@ -670,6 +681,34 @@ parity      injected errors on every way, tag and state bits, PARITY_EN off
 random      random traffic over all of the above
 =========== ==================================================================
 
+Release 1.1 adds six directed cases in eco/tb.patch, which make applies to a
+copy of the testbench. A bench has twelve runs at most, so each case runs after
+one of the twelve (``+then=NAME``), from a core reset of the block and of the
+bench's models, and every run of release 1.1 carries ``+eco_rule=1``:
+
+============ =================================================================
+Case         Content
+============ =================================================================
+skid_race    beat 1 of an eviction waits in the skid register behind eight
+             row 3 lines while the cache frees and allocates its entry again
+             for a dirty line that is then snooped (after dirty)
+skid_clean   as skid_race, with a clean allocate and free of the entry in
+             between (after dirty)
+skid_direct  a beat written at once and the free in the next cycle (after
+             conflicts)
+skid_longest 31 taken entries read back to back behind a waiting beat, the
+             longest hold (after full)
+skid_reset   a core reset while a beat waits, then the entry allocated again
+             and snooped (after resets, seed 1)
+skid_pulled  pulled beats that wait while their staging slots are named
+             again (after parity)
+============ =================================================================
+
+With ``+eco_rule=1`` every run checks the hold at the ports: no WBB transfer
+is accepted from C+2 to the first cycle with ``cdat_ready`` high again after an
+eviction beat taken in cycle C. Every run also checks that the cache model
+allocates a WBB entry only while it is free.
+
 The four-state reset simulation, the scan shift simulation through every
 chain, the SLVT share and the utilization check are the project's own
 scripts. The design review table lists the run that covers each finding.
@@ -709,9 +748,13 @@ Model           States     Rules fired  Run time         Result
 ``messages.m``  6,253,216  26,116,976   56 s             no error, both liveness
                                                          properties hold
 ``pipeline.m``  811,774    4,495,642    101 s            no error, liveness holds
+``writeback.m`` 358,568    4,371,376    62 s             no error (release 1.1 rule)
 =============== ========== ============ ================ ===========================
 
-``make model`` takes 164 s in all, with generation and compilation.
+``make model`` takes about four minutes in all, with generation and
+compilation. ``make model-race`` checks the write-back model with release 1.0's
+rule and passes only when the verifier reports the stale row, which it does in
+about 10 s (97,665 states at four threads).
 
 The message model has two lines in one set and one way, one PRB entry, one WBB
 entry, a one-entry snoop queue and one snoop in flight per line. Its agents
@@ -738,6 +781,25 @@ is never freed and a pulled line is still in the cache, and that every snoop
 is answered. It leaves out the second bank and conflicts between sets, the
 exact bank priority, the D2H Data path, D2H Resp back pressure, parity, GO
 with state I and two buffer events in one cycle.
+
+The write-back model covers the D2H Data side of the WBB, which the pipeline
+model leaves out, at the smallest size at which an eviction beat can wait in
+the skid register long enough: two WBB entries kept in full with a line tag in
+each row, three lines, one write-back line being read and one queued, and
+snoops that take lines of other entries, which only add reads that pin their
+own entry. It has the one-beat skid register with reads winning the macro, the
+beat report one cycle after the write, the registered ``wbb_`` port with
+``wbb_ready`` as a register and the pinned rule, the D2H Data register with its
+ready chosen every cycle, and a cache that keeps its obligations (beats after
+the allocate, the free after GO-WritePull and both beats, an allocate only of a
+free entry). Its invariant is that every row that a row 3 read has still to
+fetch holds the line that the snoop decided on. With release 1.0's rule it
+finds the case of design review ECO-1 in ten cycles. The release 1.1 rule, which
+holds ``wbb_ready`` low while the skid register holds an eviction beat, passes.
+It leaves out pulled lines and the staging macro, the mirror, the PRB and
+state-changing pulls, parks and the other table rows, the four-place limit of
+the write-back queue, D2H Resp, clean evictions and write-pull data, and checks
+no liveness.
 
 The models needed these decisions, which the interface document states:
 
