@@ -260,7 +260,11 @@ marked "to be written" does not exist yet.
        beat's report then sets a bit of the new entry.
      - medium
      - New cache obligation: allocate a WBB entry only while it is free.
-     - The testbench's cache model asserts the obligation in every run
+     - The testbench's cache model asserts the obligation in every run. The
+       conflicts case of an allocate that replaces a valid entry stays,
+       excused from the check, because the interface still gives its outcome
+       when no beat of the entry waits, and it is the case that shows the
+       busy term of the row 3 take (mutant 28 survives without it).
    * - E-3
      - A hold from the beat's handshake cycle would add a path from the
        ``cdat_`` pins, which carry the thinnest setup margin, into

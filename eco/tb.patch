@@ -7,9 +7,11 @@ transfer of any entry from C+2 through the first cycle after C with cdat_ready
 high, where an eviction beat taken in cycle C left cdat_ready low in C+1, is
 reported, and with +eco_rule=1 it fails the run. Every run fails when the cache
 model offers a WBB allocate for an entry whose last accepted transfer was an
-allocate, so the conflicts case frees the entry before allocating it again.
-The directed cases also run after an older test with +then=NAME,NAME, each from a
-core reset of the block and the bench's models.
+allocate, except in the conflicts case of an allocate that replaces an entry,
+whose outcome the interface still gives. That case is followed by one that
+frees each entry before allocating it again. The directed cases also run after
+an older test with +then=NAME,NAME, each from a core reset of the block and
+the bench's models.
 
 diff -ruN a/tb/otoro_srg_tb.sv b/tb/otoro_srg_tb.sv
 --- a/tb/otoro_srg_tb.sv
@@ -30,7 +32,7 @@ diff -ruN a/tb/otoro_srg_tb.sv b/tb/otoro_srg_tb.sv
      longint       done_cycle = 0;
    endclass
  
-@@ -1097,6 +1099,164 @@
+@@ -1097,6 +1099,165 @@
      endcase
    endfunction
  
@@ -167,6 +169,7 @@ diff -ruN a/tb/otoro_srg_tb.sv b/tb/otoro_srg_tb.sv
 +  // The cache allocates an entry only while it is free, after core reset or once its
 +  // free has been accepted.
 +  bit          wbb_allocated [32];             // last accepted transfer was an allocate
++  bit          wbb_replace_allowed = 1'b0;     // a case of an allocate that replaces an entry
 +  bit          wbb_offer_waiting = 1'b0;       // the request of the last cycle was not taken
 +  logic [45:0] wbb_offer_last = '0;
 +
@@ -181,7 +184,7 @@ diff -ruN a/tb/otoro_srg_tb.sv b/tb/otoro_srg_tb.sv
 +      return;
 +    end
 +    if (driven.wbb_valid && driven.wbb_op == 1'b0 && !(wbb_offer_waiting && offer == wbb_offer_last) &&
-+        wbb_allocated[driven.wbb_index]) begin
++        wbb_allocated[driven.wbb_index] && !wbb_replace_allowed) begin
 +      fail($sformatf("cache model offered an allocate of WBB entry %0d in core cycle %0d, whose last accepted transfer was an allocate",
 +                     driven.wbb_index, core_cycle - 1));
 +    end
@@ -195,7 +198,7 @@ diff -ruN a/tb/otoro_srg_tb.sv b/tb/otoro_srg_tb.sv
    // CORE CYCLE
    task automatic drop_core_inputs();
      h2d_req_valid = 1'b0;
-@@ -1274,7 +1434,8 @@
+@@ -1274,7 +1435,8 @@
      if (last_out.d2h_rsp_valid && driven.d2h_rsp_ready) begin
        response_taken(last_out);
      end
@@ -205,7 +208,7 @@ diff -ruN a/tb/otoro_srg_tb.sv b/tb/otoro_srg_tb.sv
        data_taken(last_out);
      end
  
-@@ -1294,6 +1455,8 @@
+@@ -1294,6 +1456,8 @@
      end
      check_reset_ports(now);
      check_port_rules(now);
@@ -214,7 +217,7 @@ diff -ruN a/tb/otoro_srg_tb.sv b/tb/otoro_srg_tb.sv
  
      // decisions possible in this cycle
      foreach (snoop_by_uqid[uqid]) begin
-@@ -1369,6 +1532,7 @@
+@@ -1369,6 +1533,7 @@
          presented_request[port] = port_queue[port][index];
          port_queue[port].delete(index);
          presented_request[port].presented = 1;
@@ -222,7 +225,7 @@ diff -ruN a/tb/otoro_srg_tb.sv b/tb/otoro_srg_tb.sv
          break;
        end
        if (port == PORT_CDAT || port == PORT_PRB) begin
-@@ -1381,6 +1545,10 @@
+@@ -1381,6 +1546,10 @@
      port_request request;
      if (!core_rst_n) begin
        drop_core_inputs();
@@ -233,7 +236,7 @@ diff -ruN a/tb/otoro_srg_tb.sv b/tb/otoro_srg_tb.sv
        return;
      end
  
-@@ -2664,6 +2832,7 @@
+@@ -2664,6 +2833,7 @@
        slot_owner[index] = null;
      end
      flows_running = 0;
@@ -241,7 +244,7 @@ diff -ruN a/tb/otoro_srg_tb.sv b/tb/otoro_srg_tb.sv
      // dirty lines in the device are lost with the agent
      foreach (golden[line]) begin
        golden[line] = memory_value(line);
-@@ -2673,6 +2842,7 @@
+@@ -2673,6 +2843,7 @@
    task automatic assert_core_reset();
      core_rst_n = 1'b0;
      drop_core_inputs();
@@ -249,7 +252,7 @@ diff -ruN a/tb/otoro_srg_tb.sv b/tb/otoro_srg_tb.sv
      previous_in = sample_inputs();
      core_up = 0;
      core_fall_cycle = core_cycle;
-@@ -2711,6 +2881,7 @@
+@@ -2711,6 +2882,7 @@
  
    // TESTS
    `include "srg_tests.svh"
@@ -257,7 +260,7 @@ diff -ruN a/tb/otoro_srg_tb.sv b/tb/otoro_srg_tb.sv
  
    // MAIN
    initial begin
-@@ -2737,6 +2908,7 @@
+@@ -2737,6 +2909,7 @@
      end
      void'($value$plusargs("test=%s", test_name));
      trace_on = $test$plusargs("trace");
@@ -983,23 +986,38 @@ diff -ruN a/tb/srg_skid_tests.svh b/tb/srg_skid_tests.svh
 diff -ruN a/tb/srg_tests.svh b/tb/srg_tests.svh
 --- a/tb/srg_tests.svh
 +++ b/tb/srg_tests.svh
-@@ -719,8 +719,9 @@
-       wb_reserved[entry] = 0;
+@@ -720,7 +720,10 @@
      end
  
--    // An allocate replaces the WBB entry that a snoop would take, in each cycle from
+     // An allocate replaces the WBB entry that a snoop would take, in each cycle from
 -    // the snoop's handshake on. In the decision cycle the snoop must replay.
-+    // The WBB entry that a snoop would take is written back, freed and allocated again,
-+    // starting in each cycle from the snoop's handshake on. The cache may allocate an
-+    // entry only once its free is accepted, so GO-WritePull and the free come first.
++    // the snoop's handshake on. In the decision cycle the snoop must replay. The cache
++    // may no longer allocate a valid entry, but the interface still gives the outcome
++    // when no beat of the entry waits, so the obligation check lets these through.
++    wbb_replace_allowed = 1;
      for (int offset = 0; offset < 12; offset++) begin
        line = test_line(1160 + offset, 392);
        other = test_line(1180 + offset, 393);
-@@ -733,7 +734,15 @@
-         @(core_tick);
-       end
-       wait_cycles(offset);
--      post_wait(new_wbb(1'b0, entry, other, 1'b0));
+@@ -740,6 +743,37 @@
+       post_wait(new_wbb(1'b1, entry, other, 1'b0));
+       wb_reserved[entry] = 0;
+     end
++    wbb_replace_allowed = 0;
++
++    // The same entries are written back, freed and allocated again, starting in each
++    // cycle from the snoop's handshake on, as the cache must do it now.
++    for (int offset = 0; offset < 12; offset++) begin
++      line = test_line(1160 + offset, 392);
++      other = test_line(1180 + offset, 393);
++      entry = 16 + offset;
++      run_job(JOB_INSTALL, line, STATE_M, '0, 0, 0);
++      wb_reserved[entry] = 1;
++      drop_flow_entry(line, entry);
++      void'(queue_snoop(SNP_DATA, line));
++      while (snoop_out.size() > 0) begin
++        @(core_tick);
++      end
++      wait_cycles(offset);
 +      send_h2d_rsp(H2D_GO_WRITE_PULL, 12'h0, 12'(64 + entry));
 +      while (!wb_pulled[entry]) begin
 +        @(core_tick);
@@ -1009,10 +1027,16 @@ diff -ruN a/tb/srg_tests.svh b/tb/srg_tests.svh
 +      realloc = new_wbb(1'b0, entry, other, 1'b0);
 +      realloc.after = free_request;
 +      post_wait(realloc);
-       wait_snoops_done(3000);
-       send_h2d_rsp(H2D_GO_WRITE_PULL_DROP, 12'h0, 12'(64 + entry));
-       wait_cycles(3);
-@@ -2343,27 +2352,71 @@
++      wait_snoops_done(3000);
++      send_h2d_rsp(H2D_GO_WRITE_PULL_DROP, 12'h0, 12'(64 + entry));
++      wait_cycles(3);
++      post_wait(new_wbb(1'b1, entry, other, 1'b0));
++      wb_reserved[entry] = 0;
++    end
+ 
+     // random conflicts on a few sets
+     build_pool(3, 10, 5);
+@@ -2343,27 +2377,71 @@
      test_finished = 1;
    end
  
