@@ -18,7 +18,7 @@ ECO_SCAN_CHAINS := $(ECO_BACKEND_DIR)/scan_chains.txt
 ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
 
 .PHONY: eco eco-sources eco-synth eco-layout eco-equivalence eco-handoff eco-bench eco-checks \
-        eco-signoff eco-check-lef eco-race-release
+        eco-signoff eco-check-lef eco-check-lef-bad eco-race-release
 
 # PATCHED COPIES
 $(ECO_DIR)/rtl.done: $(call stamp,eco-rtl,$(RTL) eco/rtl.patch)
@@ -146,10 +146,21 @@ RELEASE_LEF := $(HANDOFF_DIR)/$(TOP).lef
 ROUTED_UTILIZATION_BAND := 50 58
 ECO_CHECK_VARIABLES = SCAN_CHAIN_FILE=$(ECO_SCAN_CHAINS) HANDOFF_DIR=$(ECO_HANDOFF_DIR) MODEL_BLOCK_DB=$(ECO_DB)
 
+define lef_compare
+cmp $(RELEASE_LEF) $(1) \
+  && echo "PASS abstract: $(1) equals release 1.0's LEF" \
+  || { echo "FAIL abstract: $(1) differs from release 1.0's LEF"; exit 1; }
+endef
+
 eco-check-lef: $(ECO_HANDOFF_DIR)/$(TOP).lef $(RELEASE_LEF)
-	cmp $(RELEASE_LEF) $(ECO_HANDOFF_DIR)/$(TOP).lef \
-	  && echo "PASS abstract: the ECO's LEF equals release 1.0's" \
-	  || { echo "FAIL abstract: the ECO's LEF differs from release 1.0's"; exit 1; }
+	$(call lef_compare,$(ECO_HANDOFF_DIR)/$(TOP).lef)
+
+# Fails by design: one pin of the link layer moves two M7 tracks.
+eco-check-lef-bad: $(ECO_HANDOFF_DIR)/$(TOP).lef
+	mkdir -p $(ECO_CHECKS_DIR)/lef-bad
+	python3 tests/cases/lef_pin_moved.py --lef $(ECO_HANDOFF_DIR)/$(TOP).lef --pin h2d_req_valid --dx 0.128 \
+	  --output $(ECO_CHECKS_DIR)/lef-bad/$(TOP).lef
+	$(call lef_compare,$(ECO_CHECKS_DIR)/lef-bad/$(TOP).lef)
 
 eco-checks: eco eco-check-lef
 	$(MAKE) --no-print-directory eco-checks-run $(ECO_CHECK_VARIABLES)
