@@ -714,7 +714,8 @@ chain, the SLVT share and the utilization check are the project's own
 scripts. The design review table lists the run that covers each finding.
 
 The mutant check catches 27 of the 30 mutants drawn over all modules and 19
-of the 20 in control logic (run signoff-third). Four survive, and we found no
+of the 20 in control logic (run signoff-third), and the same on release 1.1's
+patched RTL and testbench (run signoff-1.1). Four survive, and we found no
 port sequence that shows them:
 
 - a GO-WritePull that sets the PULLED bit of a free WBB entry, and a PRB free

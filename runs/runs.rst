@@ -131,3 +131,43 @@ figures of the last recorded sign-off run.
      - 0
      - 42,364 cells
      - 27,349
+   * - `eco-race <eco-race.rst>`_
+     - 6e4b7a0 and 3a763cd
+     - testbench and write-back model on release 1.0's RTL and rule (race found)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `eco-1.1 <eco-1.1.rst>`_
+     - 78f2dcd
+     - functional ECO of release 1.0's routed database
+     - +8.8
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 42,365 cells
+     - 27,349
+   * - `signoff-1.1 <signoff-1.1.rst>`_
+     - 78f2dcd
+     - sign-off of release 1.0 and 1.1 (PASS)
+     - +8.5 / +8.8
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 42,364 / 42,365 cells
+     - 27,349
+   * - `release-1.1 <release-1.1.rst>`_
+     - 78f2dcd
+     - release run of release 1.1
+     - +8.8
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 42,365 cells
+     - 27,349

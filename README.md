@@ -9,7 +9,7 @@ where the protocol asks for it. It sustains one snoop per core cycle. The
 block is one flat level, `otoro_srg`, built in ASAP7 for a ten-year grade with
 the core clock at 850 MHz and a 400 MHz AHB-Lite control port.
 
-![otoro_srg after routing: the tag macro pairs and the two data macros along the south edge, logic in the band above](doc/layout.png)
+![otoro_srg after routing, release 1.1: the tag macro pairs and the two data macros along the south edge, logic in the band above](doc/layout.png)
 
 The specification is [doc/interface.rst](doc/interface.rst) (ports,
 registers, response table and ordering rules) and
@@ -19,27 +19,45 @@ freeze). The review of the plan is in
 that places the block are in [doc/integration.rst](doc/integration.rst), and
 every run that decided something is in [runs/](runs/runs.rst).
 
-**Status: signed off.** `make signoff` on a clean checkout of commit 1e8c552,
-with the lock and its outline goal compared, ended in SIGNOFF PASS with every
-project check passing (run signoff-fifth), and runs/signoff.csv holds that
-run's figures. `signoff run --release` on that build passed as well, with the
-record compared (run release-1.0). **Release 1.0 is commit 1e8c552**, and the
-README's figures are that run's. The RTL is frozen with the outline below.
-The four flow tools and their notes are in [tools/](tools/README.rst).
+**Status: release 1.1 signed off.** Release 1.1 is release 1.0's routed
+layout with one functional ECO. Release 1.0 (commit 1e8c552) let a WBB free
+and a new allocate of an entry through while beat 1 of the entry's old line
+waited in the skid register, so a later snoop could send the old line's second
+chunk (design review ECO-1, run eco-race). Release 1.1 holds `wbb_ready` low
+while an eviction beat waits in the skid register, and the cache allocates a
+WBB entry only while it is free (interface, Handshakes and Obligations). The
+RTL change is `eco/rtl.patch` and the test change `eco/tb.patch`, which make
+applies to copies of `rtl/` and `tb/`. Both folders stay as released, so
+`make` still rebuilds release 1.0's routed database, and the ECO stage
+(`flow/eco_function.tcl`) replaces one gate and adds one on that database
+(run eco-1.1).
 
-Closed since signoff-third: the outline is a goal of the locked limits and
-met; the scan chains are stitched again by clock leaf after the tree, which
-took the hold buffers on scan inputs from 4,156 to 358; each cell rail has
-an M8 strap; signals route from M2 up; the hand-off holds standalone SDC for
-both modes, and its timing models and abstract are checked against the
-routed block.
+`make signoff` on a clean checkout of commit 78f2dcd rebuilt release 1.0 and
+the ECO and ended in SIGNOFF PASS for both configurations, with the lock, the
+ECO's frozen table and goals and every project check passing (run
+signoff-1.1). `signoff run --release` on the ECO configuration passed as well
+(run release-1.1). **Release 1.1 is commit 78f2dcd**, its views are in
+`build/eco/handoff/`, and the README's figures are from signoff-1.1. The
+four flow tools and their notes are in [tools/](tools/README.rst).
+
+Closed in release 1.1: the skid register race, found in the released RTL,
+reproduced by a directed case and by the new write-back model, fixed by a
+rule that two reviews read before the patch, and patched into the routed
+database with two cells added and one removed, no start cell moved, the LEF
+unchanged and setup and hold no worse than release 1.0's.
 
 Open and known:
 
-- setup at SS is +8.5 ps, on port budget paths from `cdat_beat`, and hold at
-  FF +5.9 ps (run signoff-fifth);
+- setup at SS is +8.8 ps, on port budget paths from `cdat_beat`, and hold at
+  FF +5.9 ps (run signoff-1.1);
 - four mutants survive inside the bars, each with the reason no port
   sequence shows it (plan, Verification);
+- the safety of the cycle after an eviction beat's handshake rests on the
+  cache's new obligation, and that of the handshake cycle on a write-back
+  read happening only while a row 3 pin holds; no test checks the second at
+  the ports (design review F-2);
+- the data memories must keep their output on a write, which the kit's views
+  do not state (design review E-5; no directed case yet);
 - the equivalence job takes the reference's x constants as don't-care, for
   the reason given in [tools/README.rst](tools/README.rst);
 - the timing models carry no derate on clock-to-output arcs and cannot carry
@@ -49,12 +67,13 @@ Open and known:
 
 ## Targets and results
 
-All figures are from run signoff-fifth (layout of commit 1e8c552) unless
-the row names another run.
+All figures are from the ECO configuration of run signoff-1.1 (release 1.1,
+commit 78f2dcd) unless the row names another run. Release 1.0's own figures
+are in run signoff-fifth.
 
 | Target | Specification | Result |
 |---|---|---|
-| Setup, SS 0.63 V 100 C, aging and OCV | met at 850 MHz | +8.5 ps (func); shift +4,406 ps |
+| Setup, SS 0.63 V 100 C, aging and OCV | met at 850 MHz | +8.8 ps (func, release 1.0 +8.5); shift +4,406 ps |
 | Hold, SS and FF, no aging | met | +5.9 ps at FF, +8.7 ps at SS |
 | Uncertainty | 35 / 75 ps setup, 10 ps hold | in the constraints, judged by sign-off |
 | Port budgets | H2D 470, D2H 470, cache 590, data return 640, AHB 1,375 / 1,250 ps | met from the mean clock arrival; port skew 13.7 ps |
@@ -69,17 +88,20 @@ the row names another run.
 | Snoop rate | 1,000 per 1,000 cycles | 1,000 |
 | Dirty data | two D2H Data cycles per line | 1,000 beats per 1,000 cycles |
 | Clean response latency | at most 6 core cycles | 4 cycles |
-| Size | about 48,000 instances | 42,364 placed cells with taps, plus 18 macros (PRB_DEPTH 48) |
+| Size | about 48,000 instances | 42,365 placed cells with taps, plus 18 macros (PRB_DEPTH 48) |
 | DRC, LVS, routing | no error beyond a stock block's | pass; 0 router violations |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (signoff-fifth and release-1.0) |
+| ECO of release 1.1 | release 1.0's layout kept, slack no worse | 2 cells added, 1 removed, 0 moved or resized, 6 nets routed again; pins, pin order, outline, clock tree and placement frozen; LEF unchanged |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (release 1.0 and 1.1 in signoff-1.1, release-1.1) |
 
-The project's own checks (`make checks`) cover what the sign-off command
-does not measure: the scan shift through every chain of the hand-off
-netlist, the four-state reset run, the SLVT share, the placed utilization,
-the floorplan check of the placed and routed DEF, the clock latency report,
-the non-leaf clock layer report, and the hand-off timing models and abstract
-against the routed block. Each is seen to fail on its bad input in
-`tests/cases/`.
+The project's own checks (`make checks`, and `make eco-checks` on the ECO's
+files) cover what the sign-off command does not measure: the scan shift
+through every chain of the hand-off netlist, the four-state reset run, the
+SLVT share, the utilization (placed for release 1.0, routed for the ECO, which
+has no placed stage), the floorplan check of the routed DEF, the clock latency
+report, the non-leaf clock layer report, and the hand-off timing models and
+abstract against the routed block. The ECO's LEF must also equal release
+1.0's. Each check is seen to fail on its bad input in `tests/cases/`
+(`make eco-check-lef-bad` for the LEF comparison).
 
 ## Building
 
@@ -90,10 +112,12 @@ Python 3 and the ASAP7 platform under `$FLOW_HOME`. All tool commands live in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design and testbench checks, the flow through detailed placement with its gates, equivalence of the placed netlist, early sign-off, floorplan, scan, reset, SLVT and utilization checks |
-| `make` | synthesis, layout to GDS, the equivalence proof of the routed netlist and the hand-off views (routed database and DEF, GDS, LEF, Liberty for SS, TT and FF with their SDC, standalone SDC for func and shift, netlist, SPEF, scan chains, clock layer report) in `build/handoff/`, listed in the integration notes |
-| `make bench` | the twelve testbench runs, two-state; `make bench-four-state` runs them from an unknown start |
-| `make model` | the two Murphi protocol models (outside CI, needs rumur) |
-| `make signoff` | everything, the project's own checks, then the whole sign-off |
+| `make ci` | the test command: lock, design, testbench, mutant and coverage checks of release 1.0 and of release 1.1 (patched copies), the flow through detailed placement with its gates, equivalence of the placed netlist, early sign-off, floorplan, scan, reset, SLVT and utilization checks |
+| `make` | release 1.0: synthesis, layout to GDS, the equivalence proof of the routed netlist and the hand-off views (routed database and DEF, GDS, LEF, Liberty for SS, TT and FF with their SDC, standalone SDC for func and shift, netlist, SPEF, scan chains, clock layer report) in `build/handoff/`, listed in the integration notes |
+| `make eco` | release 1.1: the patched RTL and testbench, synthesis of the patched RTL, the ECO on release 1.0's routed database, its equivalence proof and the same views in `build/eco/handoff/` |
+| `make bench` | the twelve testbench runs, two-state; `make bench-four-state` runs them from an unknown start; `make eco-bench` runs release 1.1's twelve runs with the directed skid cases |
+| `make eco-race-release` | the patched testbench on release 1.0's RTL, which must fail the skid race cases |
+| `make model` | the three Murphi protocol models (outside CI, needs rumur); `make model-race` checks that the write-back model finds the race with release 1.0's rule |
+| `make signoff` | everything for both releases, the project's own checks on each, then the whole sign-off of release 1.0 and of release 1.1 |
 
 The test command is `make ci`.
