@@ -4,8 +4,9 @@ Design review
 Each finding below is a concrete case that the first plan failed. The plan
 was changed for every finding except DR-11 and DR-16. R2-1 to R2-6 came from a
 second pass over the changed plan, and M-1 from the message model. ECO-1 was
-found in the released RTL, and E-2 to E-5 and F-2 to F-5 came from two reviews
-of the rule that release 1.1 adds for it. The fixes
+found in the released RTL, ECO-2 to ECO-4 are the places where the same kind
+of race was looked for and cannot occur, and E-2 to E-5 and F-2 to F-5 came
+from two reviews of the rule that release 1.1 adds for it. The fixes
 are in the design plan and in the Interface document. Tests are testbench runs
 (``+test=NAME``), the message and pipeline models, and flow runs, named as in
 their run records. A run marked "to be run" has not run yet, and a directed test
@@ -253,6 +254,31 @@ marked "to be written" does not exist yet.
        (interface, Handshakes). The change is an ECO of the routed database.
      - ``+test=skid_race`` (fails on release 1.0), ``+test=skid_clean``,
        write-back model (finds the race on release 1.0's rule), run eco-1.1
+   * - ECO-2
+     - A pulled beat waits in the skid register while its staging slot is
+       freed and named again for another line.
+     - none
+     - No change. A slot is freed only when chunk 1 of its line leaves D2H
+       Data, and chunk 1 cannot leave before both beats of the line were
+       fetched, so a waiting pulled beat always belongs to the slot's current
+       line (interface, Pulls and data).
+     - ``+test=skid_pulled`` (passes on release 1.0 and 1.1)
+   * - ECO-3
+     - A core reset is asserted while an eviction beat waits in the skid
+       register, and the entry is allocated again after the reset.
+     - none
+     - No change. The synchronized reset clears the skid register, the beat
+       reports and the WBB copy, and the cache comes up empty (interface,
+       Resets).
+     - ``+test=skid_reset`` (passes on release 1.0 and 1.1)
+   * - ECO-4
+     - An eviction beat is written at once and the free of its entry comes in
+       the next cycle, followed by an allocate.
+     - none
+     - No change. The beat is reported in the cycle after its write, and an
+       allocate reaches the WBB copy two cycles after its handshake at the
+       earliest, so the report lands on the old allocation.
+     - ``+test=skid_direct`` (passes on release 1.0 and 1.1)
    * - E-2
      - The cache allocates WBB entry i again without a free, in the cycle of
        beat 1's handshake. The allocate is accepted whatever the ready rule,
