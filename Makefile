@@ -51,7 +51,6 @@ $(NETLIST) $(SYNTH_DIR)/cells.rpt: $(SYNTH_DIR)/synth.done ;
 # PLACED_DEF, PLACED_NETLIST, FINAL_NETLIST and FLOORPLAN_CHECK.
 -include flow/layout.mk
 -include flow/handoff.mk
--include flow/eco.mk
 ifeq ($(wildcard flow/layout.mk),)
 layout place:
 	@echo "flow/layout.mk is missing"; exit 1
@@ -103,21 +102,17 @@ picture: $(LAYOUT_PICTURE)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 
-# Release 1.0 is signed off first, and then release 1.1, its ECO.
 signoff: all
 	$(FLOORPLAN_CHECK)
 	$(FINAL_FLOORPLAN_CHECK)
 	$(MAKE) checks
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) eco-signoff
 
 # CI
 # The flow runs through detailed placement and scan stitching. Its gates and the
 # floorplan check are each seen to reject a bad input in every run.
 ci:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
-	$(MAKE) eco-sources
-	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci-eco
 	$(MAKE) place
 	$(MAKE) layout-gates-bad
 	$(MAKE) equivalence-placed

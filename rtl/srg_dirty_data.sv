@@ -20,6 +20,7 @@ module srg_dirty_data (
   output logic         evict_beat_num,
   output logic         wbb_rows_read,
   output logic [4:0]   wbb_rows_read_index,
+  output logic         evict_held,
   // data return port
   input  logic         cdat_valid,
   output logic         cdat_ready,
@@ -583,5 +584,9 @@ module srg_dirty_data (
   assign evict_beat_num      = evict_beat_num_q;
   assign wbb_rows_read       = rows_read_q;
   assign wbb_rows_read_index = rows_read_index_q;
+
+  // An eviction beat in the skid register reaches the WBB copy only after it is
+  // written, so WBB changes wait for it.
+  assign evict_held = skid_valid && (skid_kind == SOURCE_WRITEBACK);
 
 endmodule

@@ -12,8 +12,7 @@ while getopts "j:n" option; do
 done
 shift $((OPTIND - 1))
 
-# TB_DIR, RTL_DIR and BENCH_OUT name patched copies, and BENCH_DESIGN a design file
-# whose run list replaces the one below.
+# TB_DIR, RTL_DIR and BENCH_OUT name patched copies.
 tb_dir=${TB_DIR:-tb}
 rtl_dir=${RTL_DIR:-rtl}
 if [ ! -f "$tb_dir/otoro_srg_tb.sv" ]; then
@@ -26,24 +25,8 @@ obj="$out/obj"
 mkdir -p "$out/logs"
 
 # RUN LIST
-runs=(
-  "+test=workload +seed=1"
-  "+test=opcodes +seed=1"
-  "+test=conflicts +seed=2"
-  "+test=dirty +seed=3"
-  "+test=ordering +seed=4"
-  "+test=full +seed=1"
-  "+test=ahb +seed=1"
-  "+test=resets +seed=1"
-  "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+7"
-  "+test=parity +seed=1"
-  "+test=random +seed=5"
-  "+test=random +seed=6"
-)
-
-if [ -n "${BENCH_DESIGN:-}" ]; then
-  mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$BENCH_DESIGN")
-fi
+# The runs are those of the design file, design.json unless BENCH_DESIGN names another.
+mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "${BENCH_DESIGN:-design.json}")
 
 # BUILD
 sources=(

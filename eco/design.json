@@ -1,92 +1,0 @@
-{
-  "top": "otoro_srg",
-  "files": [
-    "build/eco/rtl/srg_sync.sv",
-    "build/eco/rtl/srg_reset_sync.sv",
-    "build/eco/rtl/srg_clock_gate.sv",
-    "build/eco/rtl/srg_sram_256x34.sv",
-    "build/eco/rtl/srg_sram_64x256.sv",
-    "build/eco/rtl/srg_snoop_queue.sv",
-    "build/eco/rtl/srg_mirror_ctl.sv",
-    "build/eco/rtl/srg_tag_way.sv",
-    "build/eco/rtl/srg_conflict.sv",
-    "build/eco/rtl/srg_resp.sv",
-    "build/eco/rtl/srg_dirty_data.sv",
-    "build/eco/rtl/srg_ahb_slave.sv",
-    "build/eco/rtl/srg_regs.sv",
-    "build/eco/rtl/otoro_srg.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "core_clk",
-      "period_ns": 1.176,
-      "target_ns": 1.176
-    },
-    {
-      "port": "fab_clk",
-      "period_ns": 2.5,
-      "target_ns": 2.5
-    }
-  ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "fab_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "otoro_srg_tb",
-    "files": [
-      "build/eco/tb/srg_ref_model.sv",
-      "build/eco/tb/otoro_srg_tb.sv"
-    ],
-    "inc": [
-      "build/eco/tb"
-    ],
-    "data": [],
-    "seconds": 10,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload +seed=1 +eco_rule=1",
-      "+test=opcodes +seed=1 +eco_rule=1",
-      "+test=conflicts +seed=2 +eco_rule=1 +then=skid_direct",
-      "+test=dirty +seed=3 +eco_rule=1 +then=skid_race,skid_clean",
-      "+test=ordering +seed=4 +eco_rule=1",
-      "+test=full +seed=1 +eco_rule=1 +then=skid_longest",
-      "+test=ahb +seed=1 +eco_rule=1",
-      "+test=resets +seed=1 +eco_rule=1 +then=skid_reset",
-      "+test=resets +seed=2 +eco_rule=1 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=parity +seed=1 +eco_rule=1 +then=skid_pulled",
-      "+test=random +seed=5 +eco_rule=1",
-      "+test=random +seed=6 +eco_rule=1"
-    ]
-  },
-  "spec": "doc/interface.rst",
-  "model": "build/eco/tb/srg_ref_model.sv",
-  "macros": [
-    "fakeram7_256x34",
-    "fakeram7_64x256"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/layout.mk",
-    "sdc": [
-      "constraints/otoro_srg.sdc"
-    ]
-  },
-  "goal": {
-    "figure": null,
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}

@@ -1,1126 +1,0 @@
-Directed cases for release 1.1: eviction and pulled beats that wait in the skid
-register while the cache frees and allocates their WBB entry or staging slot.
-
-Tests: skid_race (main case), skid_pulled, skid_clean, skid_reset, skid_direct,
-skid_longest. Every run also tracks the skid register from cdat_ready. A WBB
-transfer of any entry from C+2 through the first cycle after C with cdat_ready
-high, where an eviction beat taken in cycle C left cdat_ready low in C+1, is
-reported, and with +eco_rule=1 it fails the run. Every run fails when the cache
-model offers a WBB allocate for an entry whose last accepted transfer was an
-allocate, except in the conflicts case of an allocate that replaces an entry,
-whose outcome the interface still gives. That case is followed by one that
-frees each entry before allocating it again. The directed cases also run after
-an older test with +then=NAME,NAME, each from a core reset of the block and
-the bench's models.
-
-diff -ruN a/tb/otoro_srg_tb.sv b/tb/otoro_srg_tb.sv
---- a/tb/otoro_srg_tb.sv
-+++ b/tb/otoro_srg_tb.sv
-@@ -425,6 +425,7 @@
-   int             dat_ready_percent = 100;
-   int             pull_ready_percent = 100;
-   int             cache_valid_percent = 100;
-+  int             link_ready_in_reset = 0;  // reset cycles with d2h_dat_ready kept high
-   longint         snoop_handshake_count = 0;
- 
-   // CACHE MODEL STATE
-@@ -463,6 +464,7 @@
-     bit           done = 0;
-     bit           withdrawn = 0;
-     bit           presented = 0;
-+    longint       presented_cycle = -1;
-     longint       done_cycle = 0;
-   endclass
- 
-@@ -1097,6 +1099,165 @@
-     endcase
-   endfunction
- 
-+  // SKID REGISTER AS SEEN AT THE PORTS
-+  // cdat_ready is high exactly when the skid register is empty. A beat taken in cycle
-+  // C with cdat_ready low in C+1 waits there, and R is the first cycle after C with
-+  // cdat_ready high. For an eviction beat no WBB transfer of any entry may be taken
-+  // from C+2 through R. A pulled beat holds nothing, but wbb_ready can be low in its
-+  // wait for other reasons, so that case is only reported. A core reset ends the hold.
-+  bit          eco_rule = 1'b0;                // a WBB transfer inside a hold fails the run
-+  bit          skid_full = 1'b0;               // occupancy in the current cycle
-+  bit          skid_kind = 1'b0;
-+  int          skid_index = 0;
-+  longint      pulled_left_cycle [32];         // last skid cycle of a pulled beat, by slot
-+  int          skid_evict_waits = 0;
-+  int          skid_pulled_waits = 0;
-+  int          skid_free_offers = 0;           // frees offered while a beat of their entry waits
-+
-+  bit          hold_open = 1'b0;
-+  bit          hold_kind = 1'b0;
-+  int          hold_index = 0;
-+  bit          hold_beat = 1'b0;
-+  longint      hold_since = -1;                // handshake cycle C of the waiting beat
-+  bit          hold_ready_seen = 1'b0;
-+  bit          hold_request_seen = 1'b0;
-+  int          hold_cycles [longint];          // R - C - 1 of each eviction hold, by C
-+  int          hold_max_cycles = 0;
-+  int          hold_reports = 0;               // WBB transfers inside an eviction hold
-+  int          pulled_holds = 0;               // pulled waits that reach C+2
-+  int          pulled_ready_holds = 0;         // of those, wbb_ready high somewhere in C+2 to R
-+  int          pulled_refused_holds = 0;       // of those, a WBB request refused throughout
-+
-+  function automatic void skid_clear();
-+    skid_full = 0;
-+    hold_open = 0;
-+    for (int index = 0; index < 32; index++) begin
-+      pulled_left_cycle[index] = -100;
-+    end
-+  endfunction
-+
-+  function automatic void hold_closed(longint last_cycle);
-+    int length;
-+    length = int'(last_cycle - hold_since - 1);
-+    if (hold_kind) begin
-+      hold_cycles[hold_since] = length;
-+      if (length > hold_max_cycles) begin
-+        hold_max_cycles = length;
-+      end
-+      return;
-+    end
-+    if (length < 1) begin
-+      return;
-+    end
-+    pulled_holds++;
-+    if (hold_ready_seen) begin
-+      pulled_ready_holds++;
-+    end else if (hold_request_seen) begin
-+      pulled_refused_holds++;
-+      if (pulled_refused_holds <= 10) begin
-+        $display("NOTE core cycle %0d: wbb_ready low in cycles %0d to %0d while a pulled beat of slot %0d waited and a WBB request was offered",
-+                 core_cycle, hold_since + 2, last_cycle, hold_index);
-+      end
-+    end
-+  endfunction
-+
-+  function automatic void track_skid(inputs_t driven, outputs_t last_out, outputs_t now);
-+    longint cycle;
-+    bit beat_taken;
-+    bit was_full;
-+    if (!core_up || !core_rst_n) begin
-+      skid_clear();
-+      return;
-+    end
-+    cycle = core_cycle - 1;
-+    beat_taken = driven.cdat_valid && last_out.cdat_ready;
-+
-+    // the cycle just ended against the hold
-+    if (hold_open && cycle >= hold_since + 2) begin
-+      if (hold_kind && driven.wbb_valid && last_out.wbb_ready) begin
-+        string message;
-+        string change;
-+        change = driven.wbb_op ? "free" : "allocate";
-+        message = $sformatf("WBB %s of entry %0d taken in core cycle %0d, inside the hold of eviction beat %0d of entry %0d taken in cycle %0d",
-+                            change, driven.wbb_index, cycle, hold_beat, hold_index, hold_since);
-+        hold_reports++;
-+        if (eco_rule) begin
-+          fail(message);
-+        end else if (hold_reports <= 20) begin
-+          $display("NOTE core cycle %0d: %s", core_cycle, message);
-+        end
-+      end
-+      hold_ready_seen = hold_ready_seen || last_out.wbb_ready;
-+      hold_request_seen = hold_request_seen || driven.wbb_valid;
-+    end
-+    if (hold_open && hold_kind && cycle > hold_since && driven.wbb_valid && driven.wbb_op == 1'b1 &&
-+        driven.wbb_index == hold_index) begin
-+      skid_free_offers++;
-+    end
-+    if (hold_open && cycle > hold_since && last_out.cdat_ready) begin
-+      hold_open = 0;
-+      hold_closed(cycle);
-+    end
-+    if (beat_taken && !now.cdat_ready) begin
-+      hold_open = 1;
-+      hold_kind = driven.cdat_kind;
-+      hold_index = driven.cdat_index;
-+      hold_beat = driven.cdat_beat;
-+      hold_since = cycle;
-+      hold_ready_seen = 0;
-+      hold_request_seen = 0;
-+    end
-+
-+    // occupancy of the new cycle
-+    was_full = skid_full;
-+    if (beat_taken) begin
-+      skid_full = !now.cdat_ready;
-+      skid_kind = driven.cdat_kind;
-+      skid_index = driven.cdat_index;
-+      if (skid_full && skid_kind) begin
-+        skid_evict_waits++;
-+      end
-+      if (skid_full && !skid_kind) begin
-+        skid_pulled_waits++;
-+      end
-+    end else begin
-+      skid_full = skid_full && !now.cdat_ready;
-+    end
-+    if (was_full && !skid_full && !skid_kind) begin
-+      pulled_left_cycle[skid_index] = cycle;
-+    end
-+  endfunction
-+
-+  // WBB ALLOCATE OBLIGATION
-+  // The cache allocates an entry only while it is free, after core reset or once its
-+  // free has been accepted.
-+  bit          wbb_allocated [32];             // last accepted transfer was an allocate
-+  bit          wbb_replace_allowed = 1'b0;     // a case of an allocate that replaces an entry
-+  bit          wbb_offer_waiting = 1'b0;       // the request of the last cycle was not taken
-+  logic [45:0] wbb_offer_last = '0;
-+
-+  function automatic void check_wbb_allocate(inputs_t driven, outputs_t last_out);
-+    logic [45:0] offer;
-+    offer = {driven.wbb_op, driven.wbb_index, driven.wbb_addr};
-+    if (!core_up || !core_rst_n) begin
-+      for (int index = 0; index < 32; index++) begin
-+        wbb_allocated[index] = 0;
-+      end
-+      wbb_offer_waiting = 0;
-+      return;
-+    end
-+    if (driven.wbb_valid && driven.wbb_op == 1'b0 && !(wbb_offer_waiting && offer == wbb_offer_last) &&
-+        wbb_allocated[driven.wbb_index] && !wbb_replace_allowed) begin
-+      fail($sformatf("cache model offered an allocate of WBB entry %0d in core cycle %0d, whose last accepted transfer was an allocate",
-+                     driven.wbb_index, core_cycle - 1));
-+    end
-+    wbb_offer_waiting = driven.wbb_valid && !last_out.wbb_ready;
-+    wbb_offer_last = offer;
-+    if (driven.wbb_valid && last_out.wbb_ready) begin
-+      wbb_allocated[driven.wbb_index] = !driven.wbb_op;
-+    end
-+  endfunction
-+
-   // CORE CYCLE
-   task automatic drop_core_inputs();
-     h2d_req_valid = 1'b0;
-@@ -1274,7 +1435,8 @@
-     if (last_out.d2h_rsp_valid && driven.d2h_rsp_ready) begin
-       response_taken(last_out);
-     end
--    if (last_out.d2h_dat_valid && driven.d2h_dat_ready) begin
-+    // D2H Data taken after a core reset falls is lost with the agent.
-+    if (last_out.d2h_dat_valid && driven.d2h_dat_ready && core_up) begin
-       data_taken(last_out);
-     end
- 
-@@ -1294,6 +1456,8 @@
-     end
-     check_reset_ports(now);
-     check_port_rules(now);
-+    check_wbb_allocate(driven, last_out);
-+    track_skid(driven, last_out, now);
- 
-     // decisions possible in this cycle
-     foreach (snoop_by_uqid[uqid]) begin
-@@ -1369,6 +1533,7 @@
-         presented_request[port] = port_queue[port][index];
-         port_queue[port].delete(index);
-         presented_request[port].presented = 1;
-+        presented_request[port].presented_cycle = core_cycle;
-         break;
-       end
-       if (port == PORT_CDAT || port == PORT_PRB) begin
-@@ -1381,6 +1546,10 @@
-     port_request request;
-     if (!core_rst_n) begin
-       drop_core_inputs();
-+      if (link_ready_in_reset > 0) begin
-+        d2h_dat_ready = 1'b1;
-+        link_ready_in_reset--;
-+      end
-       return;
-     end
- 
-@@ -2664,6 +2833,7 @@
-       slot_owner[index] = null;
-     end
-     flows_running = 0;
-+    skid_clear();
-     // dirty lines in the device are lost with the agent
-     foreach (golden[line]) begin
-       golden[line] = memory_value(line);
-@@ -2673,6 +2843,7 @@
-   task automatic assert_core_reset();
-     core_rst_n = 1'b0;
-     drop_core_inputs();
-+    d2h_dat_ready = link_ready_in_reset > 0;
-     previous_in = sample_inputs();
-     core_up = 0;
-     core_fall_cycle = core_cycle;
-@@ -2711,6 +2882,7 @@
- 
-   // TESTS
-   `include "srg_tests.svh"
-+  `include "srg_skid_tests.svh"
- 
-   // MAIN
-   initial begin
-@@ -2737,6 +2909,7 @@
-     end
-     void'($value$plusargs("test=%s", test_name));
-     trace_on = $test$plusargs("trace");
-+    void'($value$plusargs("eco_rule=%d", eco_rule));
-     void'($value$plusargs("seed=%d", seed));
-     random_state = random_state ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
-     void'(random_next());
-diff -ruN a/tb/srg_skid_tests.svh b/tb/srg_skid_tests.svh
---- a/tb/srg_skid_tests.svh
-+++ b/tb/srg_skid_tests.svh
-@@ -0,0 +1,711 @@
-+  // LINE DATA WATCH
-+  logic [511:0] watch_value [int];  // true line, by UQID
-+  logic [511:0] watch_stale [int];  // old line's chunk 1 with the new chunk 0
-+  line_t        watch_line  [int];
-+  int           watch_errors = 0;
-+
-+  function automatic void watch_snoop(logic [11:0] uqid, line_t line, logic [511:0] value, logic [511:0] stale);
-+    watch_value[int'(uqid)] = value;
-+    watch_stale[int'(uqid)] = stale;
-+    watch_line[int'(uqid)] = line;
-+  endfunction
-+
-+  always @(core_tick) begin
-+    if (core_up && previous_out.d2h_dat_valid && previous_in.d2h_dat_ready &&
-+        watch_value.exists(int'(previous_out.d2h_dat_uqid))) begin
-+      int uqid;
-+      int chunk;
-+      uqid = int'(previous_out.d2h_dat_uqid);
-+      chunk = int'(previous_out.d2h_dat_chunk);
-+      if (previous_out.d2h_dat_data != watch_value[uqid][chunk * 256 +: 256]) begin
-+        watch_errors++;
-+        fail($sformatf("D2H Data chunk %0d of line %h (UQID %0d) taken in core cycle %0d is wrong%s", chunk,
-+                       watch_line[uqid], uqid, core_cycle - 1,
-+                       previous_out.d2h_dat_data == watch_stale[uqid][chunk * 256 +: 256] ?
-+                       ": it holds the previous line of its WBB entry" : ""));
-+      end
-+      if (chunk == 1) begin
-+        watch_value.delete(uqid);
-+        watch_stale.delete(uqid);
-+        watch_line.delete(uqid);
-+      end
-+    end
-+  end
-+
-+  // SLOT REUSE WATCH
-+  int slot_named_near_skid = 0;  // data pulls naming a slot soon after its beat left the skid
-+
-+  always @(core_tick) begin
-+    if (core_up && current_out.pull_valid && current_out.pull_op == PULL_DATA &&
-+        (!previous_out.pull_valid || previous_in.pull_ready)) begin
-+      if (core_cycle - pulled_left_cycle[current_out.pull_slot] <= 8) begin
-+        slot_named_near_skid++;
-+      end
-+    end
-+  end
-+
-+  // HELPERS
-+  line_t filler_lines[$];
-+
-+  function automatic port_request eviction_beat(int entry, bit beat, logic [511:0] value, line_t line);
-+    port_request request;
-+    request = new();
-+    request.port = PORT_CDAT;
-+    request.kind = 1'b1;
-+    request.index = entry;
-+    request.beat = beat;
-+    request.data = value[beat * 256 +: 256];
-+    request.line = line;
-+    return request;
-+  endfunction
-+
-+  function automatic logic [2:0] skid_snoop_opcode(int number);
-+    case (number % 3)
-+      0: return SNP_DATA;
-+      1: return SNP_INV;
-+      default: return SNP_CUR;
-+    endcase
-+  endfunction
-+
-+  task automatic install_dirty(line_t line);
-+    run_job(JOB_INSTALL, line, STATE_M, '0, 0, 0);
-+    store_flow(line, epoch);
-+  endtask
-+
-+  task automatic wait_pulled(int entry);
-+    int waited;
-+    waited = 0;
-+    while (!wb_pulled[entry] && waited < 100) begin
-+      @(core_tick);
-+      waited++;
-+    end
-+    if (!wb_pulled[entry]) begin
-+      fail($sformatf("GO-WritePull for WBB entry %0d not seen", entry));
-+    end
-+  endtask
-+
-+  // GO-WritePull after every snoop to the line is done, then the free.
-+  task automatic retire_entry(int entry, line_t line, bit dirty);
-+    logic [3:0] messages[4];
-+    messages = '{H2D_GO_WRITE_PULL, H2D_FAST_GO_WRITE_PULL, H2D_GO_ERR_WRITE_PULL, H2D_GO};
-+    if (!dirty) begin
-+      messages[0] = H2D_GO_WRITE_PULL_DROP;
-+    end
-+    send_h2d_rsp(messages[entry % 4], {8'h00, GO_STATE_I}, 12'(64 + entry));
-+    wait_pulled(entry);
-+    post_wait(new_wbb(1'b1, entry, line, dirty));
-+    wb_reserved[entry] = 0;
-+  endtask
-+
-+  // Fillers are dirty entries 0 up with both beats in the write-back memory. Their
-+  // row 3 snoops queue line reads behind a stalled D2H Data.
-+  task automatic queue_writeback_reads(int round, int fillers);
-+    int waited;
-+    bit decided;
-+    filler_lines.delete();
-+    for (int number = 0; number < fillers; number++) begin
-+      line_t line;
-+      line = test_line(6000 + round * 8 + number, 100 + number);
-+      filler_lines.push_back(line);
-+      void'(start_job(JOB_INSTALL, line, STATE_M, '0, 0, 0));
-+    end
-+    quiesce(3000);
-+    for (int number = 0; number < fillers; number++) begin
-+      wb_reserved[number] = 1;
-+      drop_flow_entry(filler_lines[number], number);
-+    end
-+    dat_ready_percent = 0;
-+    for (int number = 0; number < fillers; number++) begin
-+      void'(queue_snoop(skid_snoop_opcode(round + number), filler_lines[number]));
-+    end
-+    waited = 0;
-+    decided = 0;
-+    while (!decided && waited < 200) begin
-+      @(core_tick);
-+      waited++;
-+      decided = snoop_out.size() == 0;
-+      foreach (filler_lines[number]) begin
-+        if (!snoop_by_line.exists(filler_lines[number])) begin
-+          decided = 0;
-+        end else if (!snoop_by_line[filler_lines[number]].pull_accepted) begin
-+          decided = 0;
-+        end
-+      end
-+    end
-+    wait_cycles(4);
-+  endtask
-+
-+  task automatic retire_fillers();
-+    wait_snoops_done(3000);
-+    foreach (filler_lines[number]) begin
-+      retire_entry(number, filler_lines[number], 1'b1);
-+    end
-+  endtask
-+
-+  // Beat 0 of line Y, a snoop, and beat 1 held until the snoop has had time to be
-+  // decided. The snoop must wait for beat 1 and then get Y's own data.
-+  task automatic snoop_across_beats(int entry, line_t line, logic [511:0] value, logic [511:0] stale_high,
-+                                    int snoop_offset, logic [2:0] opcode);
-+    port_request first;
-+    port_request second;
-+    logic [11:0] uqid;
-+    first = eviction_beat(entry, 1'b0, value, line);
-+    second = eviction_beat(entry, 1'b1, value, line);
-+    if (snoop_offset < 0) begin
-+      uqid = queue_snoop(opcode, line);
-+      wait_cycles(-snoop_offset);
-+      post(first);
-+    end else begin
-+      post(first);
-+      wait_request(first, epoch);
-+      wait_cycles(snoop_offset);
-+      uqid = queue_snoop(opcode, line);
-+    end
-+    watch_snoop(uqid, line, value, {stale_high[511:256], value[255:0]});
-+    while (snoop_out.size() > 0) begin
-+      @(core_tick);
-+    end
-+    wait_request(first, epoch);
-+    wait_cycles(24);
-+    if (snoop_by_uqid.exists(uqid) && snoop_by_uqid[uqid].response_seen) begin
-+      fail($sformatf("snoop to line %h answered with beat 1 of WBB entry %0d not yet sent", line, entry));
-+    end
-+    post(second);
-+    wait_request(second, epoch);
-+  endtask
-+
-+  // Dirty line Y in entry: allocate with its eviction, then the beats and a snoop.
-+  task automatic dirty_tail(int entry, line_t line, logic [511:0] stale_high, int snoop_offset, logic [2:0] opcode,
-+                            output longint allocate_cycle);
-+    port_request allocate;
-+    port_request eviction;
-+    int way;
-+    way = cache_way_of(line);
-+    wb_reserved[entry] = 1;
-+    allocate = new_wbb(1'b0, entry, line, 1'b1);
-+    eviction = new_update(EFFECT_EVICT, UPD_EVICT, set_of(line), way[2:0], tag_of(line), STATE_I);
-+    eviction.after = allocate;
-+    post(allocate);
-+    post(eviction);
-+    wait_request(allocate, epoch);
-+    allocate_cycle = allocate.done_cycle;
-+    snoop_across_beats(entry, line, device_data[line], stale_high, snoop_offset, opcode);
-+    wait_request(eviction, epoch);
-+    wait_snoops_done(3000);
-+    retire_entry(entry, line, 1'b1);
-+  endtask
-+
-+  // Racing entry: dirty X allocated, evicted, beat 0 sent and GO-WritePull received.
-+  task automatic open_racing_entry(int entry, line_t line, output port_request second, output logic [511:0] value);
-+    port_request allocate;
-+    int way;
-+    install_dirty(line);
-+    way = cache_way_of(line);
-+    wb_reserved[entry] = 1;
-+    allocate = new_wbb(1'b0, entry, line, 1'b1);
-+    post_wait(allocate);
-+    post_wait(new_update(EFFECT_EVICT, UPD_EVICT, set_of(line), way[2:0], tag_of(line), STATE_I));
-+    value = wb_copy[entry];
-+    post_wait(eviction_beat(entry, 1'b0, value, line));
-+    second = eviction_beat(entry, 1'b1, value, line);
-+    send_h2d_rsp(H2D_GO_WRITE_PULL, {8'h00, GO_STATE_I}, 12'(64 + entry));
-+    wait_pulled(entry);
-+  endtask
-+
-+  // D2H Data opens and beat 1 of the racing entry follows beat_delay cycles later.
-+  task automatic take_beat_during_reads(port_request second, int beat_delay, output longint start_cycle);
-+    dat_ready_percent = 100;
-+    start_cycle = core_cycle;
-+    wait_cycles(beat_delay);
-+    post(second);
-+    wait_request(second, epoch);
-+  endtask
-+
-+  function automatic string text_if(bit condition, string text);
-+    return condition ? text : "";
-+  endfunction
-+
-+  function automatic string skid_wait_text(longint beat_cycle);
-+    if (!hold_cycles.exists(beat_cycle)) begin
-+      return "written at once";
-+    end
-+    return $sformatf("cdat_ready low for %0d cycles", hold_cycles[beat_cycle]);
-+  endfunction
-+
-+  // FREE AND ALLOCATE BEHIND A SKID BEAT
-+  // An eviction beat that waits in the skid register writes the write-back memory
-+  // and reports to the WBB copy late. A free and allocate of its entry taken
-+  // meanwhile would leave the old chunk 1 under the new line. The free may be
-+  // offered only after both beats, so C+1 is the earliest.
-+  task automatic skid_race_round(int round, int beat_delay, int free_delay, int allocate_delay, int snoop_offset,
-+                                 int fillers, output bit offered, output int hold, output bit in_hold, output bit wrong);
-+    int entry;
-+    int errors;
-+    int reports;
-+    line_t old_line;
-+    line_t new_line;
-+    port_request second;
-+    port_request free_request;
-+    logic [511:0] old_value;
-+    longint start_cycle;
-+    longint beat_cycle;
-+    longint allocate_cycle;
-+    longint offers;
-+
-+    entry = 16 + round % 16;
-+    old_line = test_line(6500 + round, 120);
-+    new_line = test_line(6600 + round, 121);
-+    open_racing_entry(entry, old_line, second, old_value);
-+    install_dirty(new_line);
-+    queue_writeback_reads(round, fillers);
-+    errors = watch_errors;
-+    reports = hold_reports;
-+
-+    // race
-+    take_beat_during_reads(second, beat_delay, start_cycle);
-+    beat_cycle = second.done_cycle;
-+    wait_cycles(free_delay);
-+    offers = skid_free_offers;
-+    free_request = new_wbb(1'b1, entry, old_line, 1'b1);
-+    post(free_request);
-+    wait_request(free_request, epoch);
-+    offered = skid_free_offers != offers;
-+    wb_reserved[entry] = 0;
-+    wait_cycles(allocate_delay);
-+    dirty_tail(entry, new_line, old_value, snoop_offset, skid_snoop_opcode(round) == SNP_CUR ? SNP_DATA :
-+               skid_snoop_opcode(round), allocate_cycle);
-+    hold = hold_cycles.exists(beat_cycle) ? hold_cycles[beat_cycle] : 0;
-+    in_hold = hold_reports != reports;
-+    wrong = watch_errors != errors;
-+    if (free_request.presented_cycle != beat_cycle + 1 + free_delay) begin
-+      fail($sformatf("skid_race round %0d: free offered in C+%0d, planned C+%0d", round,
-+                     free_request.presented_cycle - beat_cycle, 1 + free_delay));
-+    end
-+    $display("skid_race round %0d: beat 1 in C = T+%0d, %s, free offered C+%0d taken C+%0d, allocate taken C+%0d, snoop %0d%s%s",
-+             round, beat_cycle - start_cycle, skid_wait_text(beat_cycle), free_request.presented_cycle - beat_cycle,
-+             free_request.done_cycle - beat_cycle, allocate_cycle - beat_cycle, snoop_offset,
-+             text_if(in_hold, ", WBB transfer inside the hold"), text_if(wrong, ", data wrong"));
-+    retire_fillers();
-+  endtask
-+
-+  task automatic test_skid_race();
-+    int offsets[3];
-+    int offered_count;
-+    int in_hold_count;
-+    int wrong_count;
-+    int rounds;
-+    int hold;
-+    int hold_max;
-+    bit offered;
-+    bit in_hold;
-+    bit wrong;
-+
-+    power_up(16, 8);
-+    set_pressure(100, 100, 100, 100, 100);
-+    offsets = '{-2, 0, 3};
-+    rounds = 24;
-+    offered_count = 0;
-+    in_hold_count = 0;
-+    wrong_count = 0;
-+    hold_max = 0;
-+    for (int round = 0; round < rounds; round++) begin
-+      skid_race_round(round, round % 6, (round / 6) % 2, (round / 12) % 2, offsets[(round + round / 6) % 3], 8,
-+                      offered, hold, in_hold, wrong);
-+      offered_count += offered;
-+      in_hold_count += in_hold;
-+      wrong_count += wrong;
-+      if (hold > hold_max) begin
-+        hold_max = hold;
-+      end
-+    end
-+    $display("FIGURE skid_hold_max_cycles %0d", hold_max);
-+    $display("skid_race: free offered while the beat waits in %0d of %0d rounds, WBB transfer inside the hold in %0d, data wrong in %0d",
-+             offered_count, rounds, in_hold_count, wrong_count);
-+
-+    // Shorter waits let the free and allocate finish after the beat under release 1.0 rules too.
-+    if (hold_max < 9) begin
-+      fail($sformatf("cdat_ready was low for at most %0d cycles after beat 1, fewer than 9", hold_max));
-+    end
-+    if (offered_count < rounds / 3) begin
-+      fail($sformatf("the free met a waiting beat in only %0d of %0d rounds", offered_count, rounds));
-+    end
-+    final_checks();
-+  endtask
-+
-+  // PULLED LINES
-+  // Few slots turn over fast while staging reads push pulled beats into the skid
-+  // register, so slots are named again soon after their beats left it.
-+  task automatic test_skid_pulled();
-+    line_t lines[$];
-+    int ready_levels[4];
-+    longint stop_cycle;
-+
-+    power_up(16, 8);
-+    set_pressure(100, 100, 100, 100, 100);
-+    for (int number = 0; number < 10; number++) begin
-+      line_t line;
-+      line = test_line(7000 + number, 140 + number);
-+      void'(start_job(JOB_INSTALL, line, STATE_M, '0, 0, 0));
-+      lines.push_back(line);
-+    end
-+    quiesce(3000);
-+    ready_levels = '{100, 0, 70, 50};
-+    for (int pattern = 0; pattern < 8; pattern++) begin
-+      set_pressure(100, ready_levels[pattern % 4], 100, pattern >= 4 ? 60 : 100, 100);
-+      stop_cycle = core_cycle + 300;
-+      while (core_cycle < stop_cycle) begin
-+        @(core_tick);
-+        if (ready_levels[pattern % 4] == 0 && core_cycle % 40 == 20) begin
-+          dat_ready_percent = 100;
-+        end
-+        if (ready_levels[pattern % 4] == 0 && core_cycle % 40 == 0) begin
-+          dat_ready_percent = 0;
-+        end
-+        if (snoop_out.size() < 3) begin
-+          line_t line;
-+          line = lines[random_below(lines.size())];
-+          if (!line_snoop_busy(line)) begin
-+            store_flow(line, epoch);
-+            void'(queue_snoop(SNP_CUR, line));
-+          end
-+        end
-+      end
-+      dat_ready_percent = 100;
-+      wait_snoops_done(3000);
-+    end
-+    set_pressure(100, 100, 100, 100, 100);
-+    $display("skid_pulled: %0d pulled beats waited in the skid register, %0d slots named again within 8 cycles of it",
-+             skid_pulled_waits, slot_named_near_skid);
-+    if (skid_pulled_waits == 0 || slot_named_near_skid == 0) begin
-+      fail("no pulled beat waited in the skid register next to a slot named again");
-+    end
-+    final_checks();
-+  endtask
-+
-+  // CLEAN ENTRY ON THE RACING INDEX
-+  // Even rounds snoop the clean line while the old beat may still wait. Odd rounds
-+  // free the clean entry at once and allocate it again for a dirty line.
-+  task automatic skid_clean_round(int round, int beat_delay, int fillers, output bit offered, output bit wrong);
-+    int entry;
-+    int errors;
-+    int way;
-+    line_t old_line;
-+    line_t clean_line;
-+    line_t new_line;
-+    port_request second;
-+    port_request free_request;
-+    port_request allocate;
-+    port_request eviction;
-+    logic [511:0] old_value;
-+    longint start_cycle;
-+    longint allocate_cycle;
-+    longint clean_cycle;
-+    longint offers;
-+
-+    entry = 16 + round % 16;
-+    old_line = test_line(7500 + round, 122);
-+    clean_line = test_line(7600 + round, 123);
-+    new_line = test_line(7700 + round, 124);
-+    open_racing_entry(entry, old_line, second, old_value);
-+    run_job(JOB_INSTALL, clean_line, STATE_E, '0, 0, 0);
-+    install_dirty(new_line);
-+    queue_writeback_reads(round, fillers);
-+    errors = watch_errors;
-+
-+    // race
-+    take_beat_during_reads(second, beat_delay, start_cycle);
-+    offers = skid_free_offers;
-+    free_request = new_wbb(1'b1, entry, old_line, 1'b1);
-+    post(free_request);
-+    wait_request(free_request, epoch);
-+    offered = skid_free_offers != offers;
-+    way = cache_way_of(clean_line);
-+    allocate = new_wbb(1'b0, entry, clean_line, 1'b0);
-+    eviction = new_update(EFFECT_EVICT, UPD_EVICT, set_of(clean_line), way[2:0], tag_of(clean_line), STATE_I);
-+    eviction.after = allocate;
-+    post(allocate);
-+    post(eviction);
-+    wait_request(allocate, epoch);
-+    clean_cycle = allocate.done_cycle;
-+    if (round % 2 == 0) begin
-+      void'(queue_snoop(skid_snoop_opcode(round / 2), clean_line));
-+      wait_snoops_done(3000);
-+    end
-+    wait_request(eviction, epoch);
-+    retire_entry(entry, clean_line, 1'b0);
-+    dirty_tail(entry, new_line, old_value, round % 3 - 1, SNP_INV, allocate_cycle);
-+    wrong = watch_errors != errors;
-+    $display("skid_clean round %0d: %s%s, beat 1 at T+%0d %s, free taken T+%0d, clean allocate T+%0d, dirty allocate T+%0d%s",
-+             round, text_if(round % 2 == 1, "clean entry freed at once"), text_if(round % 2 == 0, "clean line snooped"),
-+             second.done_cycle - start_cycle, skid_wait_text(second.done_cycle), free_request.done_cycle - start_cycle,
-+             clean_cycle - start_cycle, allocate_cycle - start_cycle, text_if(wrong, ", data wrong"));
-+    retire_fillers();
-+  endtask
-+
-+  task automatic test_skid_clean();
-+    int offered_count;
-+    int wrong_count;
-+    bit offered;
-+    bit wrong;
-+    power_up(16, 8);
-+    set_pressure(100, 100, 100, 100, 100);
-+    offered_count = 0;
-+    wrong_count = 0;
-+    for (int round = 0; round < 16; round++) begin
-+      skid_clean_round(round, (round / 2) % 4, 8, offered, wrong);
-+      offered_count += offered;
-+      wrong_count += wrong;
-+    end
-+    $display("skid_clean: free offered while the beat waits in %0d of 16 rounds, data wrong in %0d", offered_count, wrong_count);
-+    if (offered_count < 5) begin
-+      fail($sformatf("the free met a waiting beat in only %0d of 16 rounds", offered_count));
-+    end
-+    final_checks();
-+  endtask
-+
-+  // FIRST CYCLE AFTER THE CLEAR
-+  // A dirty allocate of the entry is offered from the release on. wbb_ready and
-+  // cdat_ready must rise in the same cycle, and the allocate must be taken in it.
-+  // The cache comes up empty, so the line is one it does not hold, with memory's data.
-+  task automatic first_cycle_allocate(int entry, line_t line, output longint rise_cycle);
-+    port_request allocate;
-+    longint wbb_rise;
-+    longint cdat_rise;
-+    int waited;
-+    wb_reserved[entry] = 1;
-+    allocate = new_wbb(1'b0, entry, line, 1'b1);
-+    post(allocate);
-+    wbb_rise = -1;
-+    cdat_rise = -1;
-+    waited = 0;
-+    while ((wbb_rise < 0 || cdat_rise < 0) && waited < 400) begin
-+      @(core_tick);
-+      waited++;
-+      if (wbb_rise < 0 && current_out.wbb_ready) begin
-+        wbb_rise = core_cycle;
-+      end
-+      if (cdat_rise < 0 && current_out.cdat_ready) begin
-+        cdat_rise = core_cycle;
-+      end
-+    end
-+    rise_cycle = wbb_rise;
-+    if (wbb_rise < 0 || wbb_rise != cdat_rise) begin
-+      fail($sformatf("after the clear wbb_ready rose in core cycle %0d and cdat_ready in %0d", wbb_rise, cdat_rise));
-+    end
-+    wait_request(allocate, epoch);
-+    if (!allocate.done || allocate.done_cycle != wbb_rise) begin
-+      fail($sformatf("WBB allocate offered through the clear taken in core cycle %0d, not in the first ready cycle %0d",
-+                     allocate.done_cycle, wbb_rise));
-+    end
-+  endtask
-+
-+  // CORE RESET WITH A BEAT IN THE SKID REGISTER
-+  // The link may keep taking D2H Data for a few cycles into the reset, which keeps
-+  // the reads going and the beat waiting until the block's own reset arrives.
-+  task automatic test_skid_reset();
-+    int entry;
-+    int waiting_count;
-+    line_t old_line;
-+    line_t first_line;
-+    line_t new_line;
-+    port_request second;
-+    logic [511:0] old_value;
-+    longint start_cycle;
-+    longint allocate_cycle;
-+    longint rise_cycle;
-+    longint release_cycle;
-+    bit waiting;
-+
-+    power_up(16, 8);
-+    set_pressure(100, 100, 100, 100, 100);
-+    waiting_count = 0;
-+    for (int round = 0; round < 8; round++) begin
-+      entry = 16 + round;
-+      old_line = test_line(8000 + round, 125);
-+      new_line = test_line(8100 + round, 126);
-+      first_line = test_line(8200 + round, 127);
-+      open_racing_entry(entry, old_line, second, old_value);
-+      queue_writeback_reads(round, 6);
-+      take_beat_during_reads(second, round % 3, start_cycle);
-+      wait_cycles(round / 4);
-+      waiting = skid_full && skid_kind && skid_index == entry;
-+      waiting_count += waiting;
-+      link_ready_in_reset = round % 2 ? 5 : 0;
-+      assert_core_reset();
-+      wait_cycles(16 + round);
-+      release_core_reset();
-+      release_cycle = core_cycle;
-+      first_cycle_allocate(entry, first_line, rise_cycle);
-+      wait_core_up(400);
-+      set_pressure(100, 100, 100, 100, 100);
-+      snoop_across_beats(entry, first_line, wb_copy[entry], old_value, round % 3 - 1, round % 2 ? SNP_INV : SNP_DATA);
-+      wait_snoops_done(3000);
-+      retire_entry(entry, first_line, 1'b1);
-+      install_dirty(new_line);
-+      dirty_tail(entry, new_line, old_value, round % 3 - 1, round % 2 ? SNP_DATA : SNP_INV, allocate_cycle);
-+      $display("skid_reset round %0d: beat 1 at T+%0d, %s at the reset, link ready for %0d reset cycles, readies up and allocate taken %0d cycles after release",
-+               round, second.done_cycle - start_cycle, {text_if(waiting, "waiting in the skid register"), text_if(!waiting, "written")},
-+               round % 2 ? 5 : 0, rise_cycle - release_cycle);
-+    end
-+    $display("skid_reset: beat waiting in the skid register at %0d of 8 resets", waiting_count);
-+    if (waiting_count < 4) begin
-+      fail($sformatf("the beat waited in the skid register at only %0d of 8 resets", waiting_count));
-+    end
-+    final_checks();
-+  endtask
-+
-+  // FREE IN THE CYCLE AFTER A DIRECT BEAT
-+  task automatic test_skid_direct();
-+    int offsets[3];
-+    int entry;
-+    int direct_count;
-+    int next_count;
-+    line_t old_line;
-+    line_t new_line;
-+    port_request second;
-+    port_request free_request;
-+    logic [511:0] old_value;
-+    longint allocate_cycle;
-+    bit direct;
-+
-+    power_up(16, 8);
-+    set_pressure(100, 100, 100, 100, 100);
-+    offsets = '{-2, 0, 3};
-+    direct_count = 0;
-+    next_count = 0;
-+    for (int round = 0; round < 18; round++) begin
-+      entry = round % 32;
-+      old_line = test_line(8500 + round, 127);
-+      new_line = test_line(8600 + round, 128);
-+      install_dirty(new_line);
-+      open_racing_entry(entry, old_line, second, old_value);
-+      wait_cycles((round / 9) * 3);
-+      post(second);
-+      wait_request(second, epoch);
-+      direct = current_out.cdat_ready;
-+      direct_count += direct;
-+      free_request = new_wbb(1'b1, entry, old_line, 1'b1);
-+      post(free_request);
-+      wait_request(free_request, epoch);
-+      next_count += free_request.done_cycle == second.done_cycle + 1;
-+      wb_reserved[entry] = 0;
-+      wait_cycles(round % 3);
-+      dirty_tail(entry, new_line, old_value, offsets[(round / 3) % 3], round % 2 ? SNP_INV : SNP_DATA, allocate_cycle);
-+      $display("skid_direct round %0d: beat 1 in cycle H %s, free taken H+%0d, allocate taken H+%0d", round,
-+               {text_if(direct, "written at once"), text_if(!direct, "in the skid register")}, free_request.done_cycle - second.done_cycle,
-+               allocate_cycle - second.done_cycle);
-+    end
-+    $display("skid_direct: beat 1 written at once in %0d of 18 rounds, free taken in the next cycle in %0d", direct_count,
-+             next_count);
-+    if (direct_count == 0) begin
-+      fail("no beat 1 was written at once, so the case did not run");
-+    end
-+    final_checks();
-+  endtask
-+
-+  // LONGEST HOLD
-+  // Entries 0 to 30 hold complete dirty lines, and back-to-back SnpData take them all,
-+  // which queues 62 write-back reads. Beat 1 of entry 31 is offered near the first
-+  // read, so it waits in the skid register behind all of them.
-+  task automatic skid_longest_round(int round, int beat_delay, output int hold);
-+    line_t lines[$];
-+    line_t line;
-+    port_request second;
-+    logic [511:0] value;
-+    longint handshakes;
-+    longint first_snoop;
-+
-+    line = test_line(9000 + round, 250);
-+    open_racing_entry(31, line, second, value);
-+    for (int number = 0; number < 31; number++) begin
-+      line_t filler;
-+      filler = test_line(9100 + round * 32 + number, 200 + number);
-+      lines.push_back(filler);
-+      void'(start_job(JOB_INSTALL, filler, STATE_M, '0, 0, 0));
-+    end
-+    quiesce(3000);
-+    foreach (lines[number]) begin
-+      wb_reserved[number] = 1;
-+      drop_flow_entry(lines[number], number);
-+    end
-+
-+    handshakes = snoop_handshake_count;
-+    foreach (lines[number]) begin
-+      void'(queue_snoop(SNP_DATA, lines[number]));
-+    end
-+    while (snoop_handshake_count == handshakes) begin
-+      @(core_tick);
-+    end
-+    first_snoop = core_cycle - 1;
-+    wait_cycles(beat_delay);
-+    post(second);
-+    wait_request(second, epoch);
-+    wait_snoops_done(3000);
-+    hold = hold_cycles.exists(second.done_cycle) ? hold_cycles[second.done_cycle] : 0;
-+    $display("skid_longest round %0d: beat 1 taken %0d cycles after the first snoop, %s", round,
-+             second.done_cycle - first_snoop, skid_wait_text(second.done_cycle));
-+
-+    post_wait(new_wbb(1'b1, 31, line, 1'b1));
-+    wb_reserved[31] = 0;
-+    foreach (lines[number]) begin
-+      retire_entry(number, lines[number], 1'b1);
-+    end
-+  endtask
-+
-+  task automatic test_skid_longest();
-+    int hold;
-+    int hold_max;
-+    power_up(16, 8);
-+    set_pressure(100, 100, 100, 100, 100);
-+    hold_max = 0;
-+    for (int round = 0; round < 8; round++) begin
-+      skid_longest_round(round, 2 + round, hold);
-+      if (hold > hold_max) begin
-+        hold_max = hold;
-+      end
-+    end
-+    $display("FIGURE skid_hold_longest_cycles %0d", hold_max);
-+    if (hold_max > 62) begin
-+      fail($sformatf("an eviction beat held wbb_ready for %0d cycles, more than 62", hold_max));
-+    end
-+    if (hold_max < 31) begin
-+      fail($sformatf("the longest hold was %0d cycles, so the reads did not queue behind the beat", hold_max));
-+    end
-+    final_checks();
-+  endtask
-+
-+  initial begin
-+    wait (test_number == 11);
-+    test_skid_race();
-+    test_finished = 1;
-+  end
-+
-+  initial begin
-+    wait (test_number == 12);
-+    test_skid_pulled();
-+    test_finished = 1;
-+  end
-+
-+  initial begin
-+    wait (test_number == 13);
-+    test_skid_clean();
-+    test_finished = 1;
-+  end
-+
-+  initial begin
-+    wait (test_number == 14);
-+    test_skid_reset();
-+    test_finished = 1;
-+  end
-+
-+  initial begin
-+    wait (test_number == 15);
-+    test_skid_direct();
-+    test_finished = 1;
-+  end
-+
-+  initial begin
-+    wait (test_number == 16);
-+    test_skid_longest();
-+    test_finished = 1;
-+  end
-diff -ruN a/tb/srg_tests.svh b/tb/srg_tests.svh
---- a/tb/srg_tests.svh
-+++ b/tb/srg_tests.svh
-@@ -720,7 +720,10 @@
-     end
- 
-     // An allocate replaces the WBB entry that a snoop would take, in each cycle from
--    // the snoop's handshake on. In the decision cycle the snoop must replay.
-+    // the snoop's handshake on. In the decision cycle the snoop must replay. The cache
-+    // may no longer allocate a valid entry, but the interface still gives the outcome
-+    // when no beat of the entry waits, so the obligation check lets these through.
-+    wbb_replace_allowed = 1;
-     for (int offset = 0; offset < 12; offset++) begin
-       line = test_line(1160 + offset, 392);
-       other = test_line(1180 + offset, 393);
-@@ -740,6 +743,37 @@
-       post_wait(new_wbb(1'b1, entry, other, 1'b0));
-       wb_reserved[entry] = 0;
-     end
-+    wbb_replace_allowed = 0;
-+
-+    // The same entries are written back, freed and allocated again, starting in each
-+    // cycle from the snoop's handshake on, as the cache must do it now.
-+    for (int offset = 0; offset < 12; offset++) begin
-+      line = test_line(1160 + offset, 392);
-+      other = test_line(1180 + offset, 393);
-+      entry = 16 + offset;
-+      run_job(JOB_INSTALL, line, STATE_M, '0, 0, 0);
-+      wb_reserved[entry] = 1;
-+      drop_flow_entry(line, entry);
-+      void'(queue_snoop(SNP_DATA, line));
-+      while (snoop_out.size() > 0) begin
-+        @(core_tick);
-+      end
-+      wait_cycles(offset);
-+      send_h2d_rsp(H2D_GO_WRITE_PULL, 12'h0, 12'(64 + entry));
-+      while (!wb_pulled[entry]) begin
-+        @(core_tick);
-+      end
-+      free_request = new_wbb(1'b1, entry, line, 1'b1);
-+      post(free_request);
-+      realloc = new_wbb(1'b0, entry, other, 1'b0);
-+      realloc.after = free_request;
-+      post_wait(realloc);
-+      wait_snoops_done(3000);
-+      send_h2d_rsp(H2D_GO_WRITE_PULL_DROP, 12'h0, 12'(64 + entry));
-+      wait_cycles(3);
-+      post_wait(new_wbb(1'b1, entry, other, 1'b0));
-+      wb_reserved[entry] = 0;
-+    end
- 
-     // random conflicts on a few sets
-     build_pool(3, 10, 5);
-@@ -2343,27 +2377,71 @@
-     test_finished = 1;
-   end
- 
--  task automatic run_test();
--    case (test_name)
--      "workload":  test_number = 1;
--      "opcodes":   test_number = 2;
--      "conflicts": test_number = 3;
--      "dirty":     test_number = 4;
--      "ordering":  test_number = 5;
--      "full":      test_number = 6;
--      "ahb":       test_number = 7;
--      "resets":    test_number = 8;
--      "parity":    test_number = 9;
--      "random":    test_number = 10;
--      default: begin
--        fail($sformatf("no test named %s", test_name));
--        test_finished = 1;
--      end
-+  function automatic int test_number_of(string name);
-+    case (name)
-+      "workload":     return 1;
-+      "opcodes":      return 2;
-+      "conflicts":    return 3;
-+      "dirty":        return 4;
-+      "ordering":     return 5;
-+      "full":         return 6;
-+      "ahb":          return 7;
-+      "resets":       return 8;
-+      "parity":       return 9;
-+      "random":       return 10;
-+      "skid_race":    return 11;
-+      "skid_pulled":  return 12;
-+      "skid_clean":   return 13;
-+      "skid_reset":   return 14;
-+      "skid_direct":  return 15;
-+      "skid_longest": return 16;
-+      default:        return 0;
-     endcase
-+  endfunction
-+
-+  // Runs one test, and then the tests that +then= lists, comma separated, each
-+  // starting from its own resets. The bench has a fixed number of runs, so the
-+  // directed skid cases ride on the runs of the older tests.
-+  task automatic start_test(string name);
-+    test_finished = 0;
-+    test_number = test_number_of(name);
-+    if (test_number == 0) begin
-+      fail($sformatf("no test named %s", name));
-+      test_finished = 1;
-+    end
-     wait (test_finished);
-+  endtask
-+
-+  task automatic run_test();
-+    string then_names;
-+    string name;
-+
-+    start_test(test_name);
-+    then_names = "";
-+    void'($value$plusargs("then=%s", then_names));
-+    name = "";
-+    for (int index = 0; index <= then_names.len(); index++) begin
-+      if (index == then_names.len() || then_names[index] == ",") begin
-+        if (name != "") begin
-+          $display("then test %s", name);
-+          traffic_on = 0;
-+          ahb_background_on = 0;
-+          wait_cycles(20);
-+          assert_core_reset();
-+          start_test(name);
-+        end
-+        name = "";
-+      end else begin
-+        name = {name, string'(then_names[index])};
-+      end
-+    end
-     $display("rows seen: 3:%0d 4:%0d 6:%0d 7:%0d 8:%0d 9:%0d, pulls notice %0d state %0d data %0d repair %0d",
-              row_seen[3], row_seen[4], row_seen[6], row_seen[7], row_seen[8], row_seen[9],
-              pull_op_seen[0], pull_op_seen[1], pull_op_seen[2], pull_op_seen[3]);
-     $display("%0d snoops, %0d responses, %0d chunks, %0d stores, %0d write pulls (%0d bogus), %0d core cycles",
-              snoops_accepted, responses_taken, chunks_taken, store_count, write_pulls, bogus_write_pulls, core_cycle);
-+    $display("skid register: %0d eviction beats waited, longest hold %0d cycles, %0d WBB transfers inside a hold",
-+             skid_evict_waits, hold_max_cycles, hold_reports);
-+    $display("skid register: %0d pulled beats waited, %0d past C+1, wbb_ready high in %0d, a WBB request refused throughout in %0d",
-+             skid_pulled_waits, pulled_holds, pulled_ready_holds, pulled_refused_holds);
-   endtask

@@ -19,32 +19,31 @@ freeze). The review of the plan is in
 that places the block are in [doc/integration.rst](doc/integration.rst), and
 every run that decided something is in [runs/](runs/runs.rst).
 
-**Status: release 1.1 signed off.** Release 1.1 is release 1.0's routed
-layout with one functional ECO. Release 1.0 (commit 1e8c552) let a WBB free
-and a new allocate of an entry through while beat 1 of the entry's old line
-waited in the skid register, so a later snoop could send the old line's second
-chunk (design review ECO-1, run eco-race). Release 1.1 holds `wbb_ready` low
-while an eviction beat waits in the skid register, and the cache allocates a
-WBB entry only while it is free (interface, Handshakes and Obligations). The
-RTL change is `eco/rtl.patch` and the test change `eco/tb.patch`, which make
-applies to copies of `rtl/` and `tb/`. Both folders stay as released, so
-`make` still rebuilds release 1.0's routed database, and the ECO stage
-(`flow/eco_function.tcl`) replaces one gate and adds one on that database
-(run eco-1.1).
+**Status: release 1.2 in progress, not signed off at the head of main.**
+Main holds release 1.1's fix in `rtl/` and `tb/` and the work towards
+release 1.2. The figures below are those of release 1.1 (commit 78f2dcd, run
+signoff-1.1). Release 1.1 is release 1.0's routed layout with one functional
+ECO: release 1.0 let a WBB free and a new allocate of an entry through while
+beat 1 of the entry's old line waited in the skid register, so a later snoop
+could send the old line's second chunk (design review ECO-1, run eco-race),
+and release 1.1 holds `wbb_ready` low while an eviction beat waits in the
+skid register (run eco-1.1). The four flow tools and their notes are in
+[tools/](tools/README.rst).
 
-`make signoff` on a clean checkout of commit 78f2dcd rebuilt release 1.0 and
-the ECO and ended in SIGNOFF PASS for both configurations, with the lock, the
-ECO's frozen table and goals and every project check passing (run
-signoff-1.1). `signoff run --release` on the ECO configuration passed as well
-(run release-1.1). **Release 1.1 is commit 78f2dcd**, its views are in
-`build/eco/handoff/`, and the README's figures are from signoff-1.1. The
-four flow tools and their notes are in [tools/](tools/README.rst).
+## Releases
 
-Closed in release 1.1: the skid register race, found in the released RTL,
-reproduced by a directed case and by the new write-back model, fixed by a
-rule that two reviews read before the patch, and patched into the routed
-database with two cells added and one removed, no start cell moved, the LEF
-unchanged and setup and hold no worse than release 1.0's.
+Each release rebuilds and signs off from a clean checkout of its commit with
+`make signoff`, in about 35 minutes. Release 1.1's checkout rebuilds release
+1.0 first and then applies its ECO to the routed database.
+
+| Release | Commit | Rebuild and sign-off | Runs | Views |
+|---|---|---|---|---|
+| 1.0 | 1e8c552 (tag `release-1.0`) | `git checkout release-1.0 && make signoff` | signoff-fifth, release-1.0 | `build/handoff/` |
+| 1.1 | 78f2dcd (tag `release-1.1`) | `git checkout release-1.1 && make signoff` | signoff-1.1, release-1.1 | `build/eco/handoff/` |
+
+Release 1.1's LEF, which is byte-equal to release 1.0's, is kept as the
+block's released abstract in `handoff/otoro_srg.lef` (integration notes,
+Views).
 
 Open and known:
 
@@ -67,9 +66,10 @@ Open and known:
 
 ## Targets and results
 
-All figures are from the ECO configuration of run signoff-1.1 (release 1.1,
-commit 78f2dcd) unless the row names another run. Release 1.0's own figures
-are in run signoff-fifth.
+All figures are those of release 1.1, from the ECO configuration of run
+signoff-1.1 on commit 78f2dcd, unless the row names another run. Release
+1.0's own figures are in run signoff-fifth. The head of main has not been
+signed off.
 
 | Target | Specification | Result |
 |---|---|---|
@@ -93,15 +93,12 @@ are in run signoff-fifth.
 | ECO of release 1.1 | release 1.0's layout kept, slack no worse | 2 cells added, 1 removed, 0 moved or resized, 6 nets routed again; pins, pin order, outline, clock tree and placement frozen; LEF unchanged |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (release 1.0 and 1.1 in signoff-1.1, release-1.1) |
 
-The project's own checks (`make checks`, and `make eco-checks` on the ECO's
-files) cover what the sign-off command does not measure: the scan shift
-through every chain of the hand-off netlist, the four-state reset run, the
-SLVT share, the utilization (placed for release 1.0, routed for the ECO, which
-has no placed stage), the floorplan check of the routed DEF, the clock latency
-report, the non-leaf clock layer report, and the hand-off timing models and
-abstract against the routed block. The ECO's LEF must also equal release
-1.0's. Each check is seen to fail on its bad input in `tests/cases/`
-(`make eco-check-lef-bad` for the LEF comparison).
+The project's own checks (`make checks`) cover what the sign-off command does
+not measure: the scan shift through every chain of the hand-off netlist, the
+four-state reset run, the SLVT share, the utilization, the floorplan check of
+the routed DEF, the clock latency report, the non-leaf clock layer report,
+and the hand-off timing models and abstract against the routed block. Each
+check is seen to fail on its bad input in `tests/cases/`.
 
 ## Building
 
@@ -112,12 +109,10 @@ Python 3 and the ASAP7 platform under `$FLOW_HOME`. All tool commands live in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, testbench, mutant and coverage checks of release 1.0 and of release 1.1 (patched copies), the flow through detailed placement with its gates, equivalence of the placed netlist, early sign-off, floorplan, scan, reset, SLVT and utilization checks |
-| `make` | release 1.0: synthesis, layout to GDS, the equivalence proof of the routed netlist and the hand-off views (routed database and DEF, GDS, LEF, Liberty for SS, TT and FF with their SDC, standalone SDC for func and shift, netlist, SPEF, scan chains, clock layer report) in `build/handoff/`, listed in the integration notes |
-| `make eco` | release 1.1: the patched RTL and testbench, synthesis of the patched RTL, the ECO on release 1.0's routed database, its equivalence proof and the same views in `build/eco/handoff/` |
-| `make bench` | the twelve testbench runs, two-state; `make bench-four-state` runs them from an unknown start; `make eco-bench` runs release 1.1's twelve runs with the directed skid cases |
-| `make eco-race-release` | the patched testbench on release 1.0's RTL, which must fail the skid race cases |
+| `make ci` | the test command: lock, design, testbench, mutant and coverage checks, the flow through detailed placement with its gates, equivalence of the placed netlist, early sign-off, floorplan, scan, reset, SLVT and utilization checks |
+| `make` | synthesis, layout to GDS, the equivalence proof of the routed netlist and the hand-off views (routed database and DEF, GDS, LEF, Liberty for SS, TT and FF with their SDC, standalone SDC for func and shift, netlist, SPEF, scan chains, clock layer report) in `build/handoff/`, listed in the integration notes |
+| `make bench` | the twelve testbench runs with the directed cases that ride on them, two-state; `make bench-four-state` runs them from an unknown start |
 | `make model` | the three Murphi protocol models (outside CI, needs rumur); `make model-race` checks that the write-back model finds the race with release 1.0's rule |
-| `make signoff` | everything for both releases, the project's own checks on each, then the whole sign-off of release 1.0 and of release 1.1 |
+| `make signoff` | everything, the project's own checks, then the whole sign-off |
 
 The test command is `make ci`.
