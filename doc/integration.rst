@@ -47,13 +47,27 @@ The view SDC files are the functional mode without ``set_driving_cell``,
 because the model would otherwise count the slow library's driver into
 every arc.
 
+The abstract writer puts a comment line with its own name and version at the
+top of the LEF, and the hand-off stage drops it, so the LEF changes only with
+the layout.
+
+Released abstract
+-----------------
+
+``handoff/otoro_srg.lef`` in the repository is the block's released
+abstract, the LEF that the hand-off stage wrote for release 1.1 (commit
+78f2dcd, ``build/eco/handoff/otoro_srg.lef``) without its first comment line.
+It is byte-equal in every other line to release 1.0's. It is generated, not
+edited, and a later release is held to it until the NIC top accepts a new
+one.
+
 Release 1.1
 -----------
 
 Release 1.1 is release 1.0's routed layout with one functional ECO (interface,
-Handshakes). ``make eco`` writes its views into ``build/eco/handoff/``, with
-the same file names and the same writers as above, from release 1.0's routed
-database as ``make`` rebuilds it. What the NIC top sees change:
+Handshakes). On a checkout of its commit, ``make eco`` writes its views into
+``build/eco/handoff/``, with the same file names and the same writers as
+above, from release 1.0's routed database as ``make`` rebuilds it. What the NIC top sees change:
 
 ================== ==========================================================
 View               Change from release 1.0

@@ -61,5 +61,15 @@ write_timing_model -library_name otoro_srg_$corner $out/otoro_srg_$corner.lib
 if {$corner eq "SS"} {
   write_spef $out/otoro_srg.spef
   write_abstract_lef -bloat_occupied_layers $out/otoro_srg.lef
+
+  # The writer's comment line names its version, so it is dropped to keep the LEF a view of the layout alone
+  set lef_file [open $out/otoro_srg.lef]
+  set lef_lines [split [read $lef_file] "\n"]
+  close $lef_file
+  if {[string match "# *" [lindex $lef_lines 0]]} {
+    set lef_file [open $out/otoro_srg.lef w]
+    puts -nonewline $lef_file [join [lrange $lef_lines 1 end] "\n"]
+    close $lef_file
+  }
   write_verilog $out/otoro_srg.v
 }
