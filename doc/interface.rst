@@ -269,9 +269,8 @@ upd_ready         the two-entry update queue will have room, and no
                   its bank.
 prb_ready         always, once the core is out of reset and the mirror
                   clear is done
-wbb_ready         no state-changing pull is pending, no eviction beat waits
-                  in the skid register (below) and no WBB entry is
-                  pinned. While an entry is pinned, ready rises only for a
+wbb_ready         no state-changing pull is pending, no eviction beat holds
+                  it (below) and no WBB entry is pinned. While an entry is pinned, ready rises only for a
                   request that was already waiting in the previous cycle,
                   touches no pinned entry and did not meet a pull handshake
                   in that cycle, so such a transfer takes at least two
@@ -283,14 +282,26 @@ The hold of ``upd_ready`` and ``wbb_ready`` starts at a decision that would
 change the line's state, before its replay check, so both can be low for one
 cycle at a decision that then replays.
 
-An eviction beat (``cdat_kind`` 1) waits in the skid register when its
-handshake in cycle C leaves ``cdat_ready`` low in C+1. ``wbb_ready`` is then low
-for every request from C+2 up to and including the first cycle after C in which
-``cdat_ready`` is high, and follows the other rules in C+1. A pulled beat in the
-skid register does not hold ``wbb_ready``. The hold lasts 62 cycles at most,
-because the beat waits only for write-back reads, and a core reset ends it.
-Without the hold, the beat's report could set a beat bit of a later allocation
-of its entry.
+Every beat taken on ``cdat_`` is registered in the block's input stage and
+handled in the next cycle (see Data return and D2H Data). A beat that cannot
+be written or sent then moves to the skid register, which it enters two
+cycles after its handshake, or waits in the stage while the skid register is
+full. A skid register that has been emptied stays empty for at least one
+cycle, so ``cdat_ready`` is high for at least one cycle between two beats
+that wait there.
+
+An eviction beat (``cdat_kind`` 1) taken in cycle C holds ``wbb_ready`` low for
+every request from C+1 up to and including the cycle after the one in which
+the beat is written to the write-back memory. The beat is written in C+1 at
+the earliest, so the hold always covers C+1 and C+2. When the beat enters the
+skid register (``cdat_ready`` high in C+1 and low in C+2), the hold lasts up
+to and including the first cycle after C+2 in which ``cdat_ready`` is high.
+The hold in C+1 is formed from the handshake at the pins, because
+``wbb_ready`` for C+1 is loaded in C. A pulled beat does not hold
+``wbb_ready``. The hold lasts as long as the write-back reads that go ahead of
+the beat, and a core reset ends it. Without the hold, the beat's report could
+set a beat bit of a later allocation of its entry, and a snoop could then
+send the old line's chunk.
 
 - The two beats of a line are consecutive transfers on ``cdat_``, beat 0 first,
   and no beat of another line comes between them. Valid may be low for some
@@ -511,15 +522,36 @@ on ``upd_`` and ``wbb_`` for X:
 This is the only case in which ``upd_valid`` or ``wbb_valid`` may fall without
 a transfer.
 
+Data return and D2H Data
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every beat taken on ``cdat_`` is registered in a one-beat input stage and
+handled in the next cycle. There a pulled beat goes to the D2H Data output
+when its line is the one being sent, it is the beat that the line needs next,
+and the output has room, and is written to its staging slot otherwise. An
+eviction beat is written to row 2i or 2i+1 of the write-back memory for WBB
+entry i. Reads of either memory win over writes to it, and the skid register
+writes before the stage, so a beat that loses moves to the skid register, or
+waits in the stage while the skid register is full. Beats for one memory are
+written in the order they were taken.
+
 Data of a pulled line goes out on D2H Data with the snoop's UQID. Lines taken
-from the write-back memory and pulled lines share one D2H Data register and
+from the write-back memory and pulled lines share the D2H Data output and
 leave first come first served, one line at a time, chunk 0 first and the two
 chunks as consecutive transfers. A write-back line counts from its decision,
-and a pulled line from the handshake of its beat 0 on ``cdat_``. When both
-arrive in one cycle, the pulled line goes first. Up to four write-back lines
-wait for the register, and a row 3 decision that finds the four places full
-replays. A pulled beat goes straight to the register when it is free and no
-older line is ahead, and to its staging slot otherwise.
+and a pulled line from the cycle after the handshake of its beat 0, when the
+beat is in the stage. When both arrive in one cycle, the pulled line goes
+first. Up to four write-back lines wait for the output, and a row 3 decision
+that finds the four places full replays.
+
+The D2H Data output has two entries. ``d2h_dat_valid`` and the payload come
+from the first, and the second moves up when the first is taken. A chunk is
+read from a memory, or taken from the stage or the skid register, only when
+the two entries and a memory read in flight leave room for it without
+counting a transfer in the same cycle, so ``d2h_dat_ready`` reaches no
+memory input. With ``d2h_dat_ready`` held high, the output sends one chunk
+every cycle while lines wait. A beat handshaken on ``cdat_`` in cycle C is
+sent on D2H Data in C+2 at the earliest.
 
 There are 32 staging slots. A data pull names the lowest free slot in
 ``pull_slot``. The slot is held from the decision until chunk 1 of its line
@@ -604,12 +636,12 @@ before D2H Resp valid.
    * - Snoop and a WBB free after the decision on row 3
      - The entry is pinned, and its free is accepted only after its second
        row is read and its notice is accepted.
-   * - WBB free or allocate and an eviction beat waiting in the skid register
-     - No WBB change of any entry is accepted while the beat waits and in the
-       cycle after it is written. A free of the beat's entry can be accepted in
-       C+1, but the allocate that follows comes after the beat has been written
-       and reported, so a snoop never sees a beat of an earlier allocation of
-       the entry.
+   * - WBB free or allocate and an eviction beat taken on ``cdat_``
+     - No WBB change of any entry is accepted from the cycle after the beat's
+       handshake up to and including the cycle after it is written. A free or
+       allocate of the beat's entry therefore comes after the beat has been
+       written and reported, so a snoop never sees a beat of an earlier
+       allocation of the entry.
    * - Pull and an eviction or refill of its way
      - Before the handshake of a state-changing pull no update or WBB change is
        accepted. For a SnpCur data pull, the cache may evict and refill the
@@ -627,9 +659,9 @@ before D2H Resp valid.
    * - Two snoops and the last free staging slot
      - One decision is made per cycle, so the earlier decision takes it and
        the other parks until a slot frees.
-   * - Pulled line, write-back line and D2H Data register
+   * - Pulled line, write-back line and D2H Data output
      - First come first served, as above. A pulled beat that finds the
-       register busy goes to its staging slot.
+       output busy, or another line ahead, goes to its staging slot.
    * - Pulled line and eviction on ``cdat_``
      - The cache chooses the order, line by line.
    * - Cache update and snoop on one mirror bank
@@ -713,9 +745,10 @@ Core reset:
 
 - Within five core_clk cycles of ``core_rst_n`` falling, every core ready
   output and every core valid output, ``d2h_dat_valid`` included, is low. A
-  transfer accepted before then is lost with the rest of the agent's state. A
-  valid that falls without a transfer is allowed here, because the link layer
-  and the cache are in reset too.
+  transfer accepted before then is lost with the rest of the agent's state,
+  beats in the input stage, the skid register and the D2H Data output
+  included. A valid that falls without a transfer is allowed here, because
+  the link layer and the cache are in reset too.
 - After release, the block clears every mirror entry to I (256 cycles, all
   macros in parallel). The core readies rise and STATUS.MIRROR_READY is set
   256 to 264 core_clk cycles after ``core_rst_n`` rises.

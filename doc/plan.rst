@@ -87,8 +87,17 @@ Flop counts are those of the synthesized netlist at ``PRB_DEPTH`` = 48.
    * - ``srg_dirty_data``
      - core
      - write-back and staging macros, slot table, write-back read queue,
-       skid register, data return and D2H Data ports
+       line order and fetch
      - 1,402
+   * - ``srg_data_return``
+     - core
+     - data return input stage and skid register, their memory writes and
+       the eviction hold of ``wbb_ready``
+     - 530
+   * - ``srg_d2h_output``
+     - core
+     - the two D2H Data output entries
+     - 550
    * - ``srg_regs``
      - core
      - CTRL, counters, parity log, core side of the register handshake
@@ -229,25 +238,115 @@ Staging        fakeram7_64x256  1     32 slots, rows 2s and 2s+1, written by pul
 ============== ================ ===== ==================================================
 
 The macros are single port, so each does one access per cycle. A line taken
-from the write-back macro is read straight into the D2H Data register, and up
-to four such reads wait in a queue. A pulled beat goes straight to that
-register when it is free and no older line or macro read is ahead of it, and
-to its staging slot otherwise. On both data macros reads win over writes, and
-a one-beat skid register holds a data return beat that loses, so a stream of
-dirty snoops keeps D2H Data busy at one chunk per cycle. The staging slot
+from the write-back macro is read into the D2H Data output, and up to four
+such lines wait in a queue. A pulled beat goes from the input stage to the
+output when the output has room and no older line or macro read is ahead of
+it, and to its staging slot otherwise. On both data macros reads win over
+writes, and a one-beat skid register holds a data return beat that loses, so
+a stream of dirty snoops keeps D2H Data busy at one chunk per cycle. The staging slot
 table offers the lowest free slot and holds it until chunk 1 of its line has
 left.
 
 The macro output holds the last row read until the next read, and serves as
 the read stage register, so a write to the same macro while a read waits for
-the D2H Data register must leave the output unchanged. The testbench's models
+room in the D2H Data output must leave the output unchanged. The testbench's models
 of both data macros behave so. The kit's abstract and Liberty say nothing about
 the output on a write, so this is a requirement on the memories that we cannot
 check against the kit.
 
 From release 1.1 on, an eviction beat that waits in the skid register holds
 ``wbb_ready`` low until it has been written, so that its report cannot reach a
-later allocation of its WBB entry (interface, Handshakes).
+later allocation of its WBB entry (interface, Handshakes). From release 1.2
+the hold starts in the cycle after the beat's handshake and covers the input
+stage too.
+
+Data return stage
+-----------------
+
+At release 1.0 the data return pins went straight to the write data of both
+64x256 macros, to the skid register and to the D2H Data register. The port
+arrives at 0 ps of minimum input delay from the mean register clock, and the
+macros ask for 50 ps of hold, so hold repair put two or three buffers on each
+of the 512 write data pins, about 2,730 of the 4,812 hold buffers on paths
+from ``cdat_`` (run signoff-fifth). ``cdat_beat`` also fanned out into the
+dirty data registers, the block's worst setup path (+8.5 ps at SS), and
+``d2h_dat_ready`` reached ``ce``, ``we``, ``addr`` and the write data select
+of both data macros, so they could not be clocked ahead of the registers.
+Release 1.2 changes the RTL for these reasons after the freeze.
+
+The data return now has three parts:
+
+- The input stage registers every beat (valid, kind, index, beat and 256
+  data bits) at the pins, so no port path ends at a memory pin.
+  ``cdat_ready`` stays a register, high while the skid register is empty,
+  and a stage beat can always move to an empty skid register, so the stage
+  never blocks a beat that is taken.
+- The skid register holds a beat that loses its memory, as before, and takes
+  it only from the stage and only while empty.
+- The D2H Data output has two entries and counts its room, and the read in
+  flight, from registers alone, so ``d2h_dat_ready`` reaches only the
+  entries' load enables and the slot table. The macro output remains the
+  third place, which keeps one chunk a cycle with a three-cycle loop from a
+  transfer to the next read's data.
+
+The input stage and the skid register sit in the data macro channels beside
+the ``cdat_`` pins, and the output entries above the data macros below the
+``d2h_dat_`` pins. The stage adds one cycle to a pulled line on its way to
+D2H Data and none to a write-back line. The snoop rate (one a cycle), the
+D2H Data rate (two cycles a line) and the clean-response latency (4 cycles,
+at most 6) do not change.
+
+The eviction hold of ``wbb_ready`` is formed from three terms of the cycle
+before: an eviction beat handshaken at the pins, one in the stage and one in
+the skid register. The first covers the cycle after the handshake, in which
+release 1.1 relied on a row 3 pin refusing a new request (design review F-2).
+
+Clock schedule
+~~~~~~~~~~~~~~
+
+The stage, the skid register and the two output entries (the data return
+group, about 1,090 registers) hang on one early tap, one tree segment ahead of
+the mean register arrival (about 19 ps at FF and 35 ps at SS), inside the
+59 ps window of port registers. The two data macros are clocked one segment
+ahead of the group, and the tag macros, whose inputs all start at registers,
+one segment ahead of the mean as a first cut. Each tap is timed separately at
+SS for setup, with the macros' 1.144 derate, and at FF for hold, because
+removing a segment also removes common-path credit (design review DR-18).
+The port budget reference, the mean register arrival, leaves the macros out.
+
+Paths of the new schedule, at SS for setup and FF for hold, before repair:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Path
+     - Setup room (SS)
+     - Hold (FF)
+   * - ``cdat_`` pins to the stage
+     - 476 ps budget less 35 ps of tap, for wire and a buffer
+     - 0 ps input against a clock 19 ps early, so no padding
+   * - stage and skid register to the data macro pins
+     - one period less 35 ps of tap, clock to output, 60 ps of macro setup
+       and uncertainty, about 980 ps for a mux and 40 um of wire
+     - launch 19 ps early, capture 38 ps early, 50 ps of macro hold, so
+       1 ps of logic after about 30 ps of clock to output is enough
+   * - data macro output to the output entries
+     - one period plus 35 ps, for the macro's 274 ps read and a mux
+     - about 196 ps of early-derated macro read, no risk
+   * - stage to skid register and output entries
+     - one period, for a mux
+     - same tap, as for any register pair
+   * - output entries to ``d2h_dat_`` pins
+     - 606 ps budget plus 35 ps of early launch
+     - 0 ps minimum output delay, launch 19 ps early against clock to
+       output and the port buffer
+   * - ``d2h_dat_ready`` to the entries' load enables
+     - 646 ps budget less 35 ps of tap, for a buffer tree to 550 enables
+     - 0 ps input against a clock 19 ps early
+   * - ``cdat_valid`` and ``cdat_kind`` to the ``wbb_ready`` register
+     - 476 ps budget, for two gates and about 100 um of wire
+     - mean clock, so the repair margin of port paths applies
 
 The kit's Liberty for these macros is typical only. Every figure that rests on
 them is an estimate, and the constraints give them 10% derates either way on
@@ -681,10 +780,11 @@ parity      injected errors on every way, tag and state bits, PARITY_EN off
 random      random traffic over all of the above
 =========== ==================================================================
 
-Release 1.1 adds six directed cases in eco/tb.patch, which make applies to a
-copy of the testbench. A bench has twelve runs at most, so each case runs after
-one of the twelve (``+then=NAME``), from a core reset of the block and of the
-bench's models, and every run of release 1.1 carries ``+eco_rule=1``:
+Release 1.1 added six directed cases. A bench has twelve runs at most, so each
+case runs after one of the twelve (``+then=NAME``), from a core reset of the
+block and of the bench's models. Every run checks release 1.1's hold of
+``wbb_ready`` and fails on a WBB transfer inside it (``+evict_hold_check=0``
+only reports it, for runs on release 1.0's RTL):
 
 ============ =================================================================
 Case         Content
