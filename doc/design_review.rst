@@ -6,7 +6,10 @@ was changed for every finding except DR-11 and DR-16. R2-1 to R2-6 came from a
 second pass over the changed plan, and M-1 from the message model. ECO-1 was
 found in the released RTL, ECO-2 to ECO-4 are the places where the same kind
 of race was looked for and cannot occur, and E-2 to E-5 and F-2 to F-5 came
-from two reviews of the rule that release 1.1 adds for it. The fixes
+from two reviews of the rule that release 1.1 adds for it. DR-18 to DR-29
+are the review of the release 1.2 plan, G-1 to G-7 a review of the release
+1.2 specification and plan before the RTL, and M-2 the write-back model of
+release 1.2. The fixes
 are in the design plan and in the Interface document. Tests are testbench runs
 (``+test=NAME``), the message and pipeline models, and flow runs, named as in
 their run records. A run marked "to be run" has not run yet, and a directed test
@@ -345,3 +348,116 @@ marked "to be written" does not exist yet.
      - The bound is stated in the interface. Notices, ``upd_`` and ``prb_``
        are not held.
      - ``+test=skid_longest`` (figure ``skid_hold_longest_cycles``)
+   * - DR-18
+     - One early-clock amount cannot serve setup at SS and hold at FF: a
+       segment is about 35 ps at SS and 19 ps at FF, and removing it also
+       removes common-path credit.
+     - high
+     - Each tap is chosen by timing it at both corners.
+     - Run trial-1.2 (each tap with its arrival at FF and SS)
+   * - DR-22
+     - A WBB free and re-allocate can overtake an eviction beat that waits in
+       the skid register.
+     - high
+     - Release 1.1's hold, extended to the input stage in release 1.2.
+     - ECO-1 and its tests, ``model/writeback.m``
+   * - DR-23
+     - An input stage at the mean latency moves the port hold padding from the
+       memory pins to its own 264 inputs.
+     - high
+     - The stage is clocked about one segment ahead of the mean.
+     - Run trial-1.2 (hold cells by class)
+   * - DR-24
+     - ``d2h_dat_ready`` reaches the data memories' inputs, so they cannot be
+       clocked ahead.
+     - high
+     - A second D2H Data output entry, with room counted from registers.
+     - Run trial-1.2 (no port path ends at a memory pin)
+   * - DR-27
+     - With the stage, an eviction beat handshaken in C sits in the stage in
+       C+1, and a ``wbb_ready`` formed from the stage and skid registers
+       starts a cycle late. A free of the entry accepted in C and an
+       allocate accepted in C+1 then let the beat's report set a beat bit of
+       the new line.
+     - high
+     - The hold for C+1 is formed from the handshake at the pins, and the
+       interface lets the free come in C (G-3, M-2).
+     - Write-back model, rules SKID and LATE; directed case of a free in the
+       handshake cycle, to be written
+   * - DR-28
+     - An early stage moves the register half of the data return padding into
+       its hops to the skid and D2H Data registers.
+     - medium
+     - The stage, the skid register and the output entries share one tap,
+       and the data return class counts every buffer on a path from a
+       ``cdat_`` pin or from the group.
+     - Run trial-1.2 (class table)
+   * - DR-29
+     - A placed trial has ideal clocks and no hold repair, so it cannot show
+       the hold classes move.
+     - low
+     - The trial runs through clock tree synthesis and hold repair with the
+       planned taps.
+     - Run trial-1.2
+   * - G-1
+     - A pulled line whose beat 0 reaches the stage while the last chunk of a
+       write-back line waits at the memory output goes to its staging slot,
+       is read back a cycle later, and D2H Data stays idle for one cycle, so
+       the line costs three cycles.
+     - medium
+     - A pulled beat that the line being sent needs now or next waits in the
+       skid register or the stage instead of its slot while the output will
+       have room within a cycle, and the room rule is stated as three places.
+     - Directed case of a pulled line behind a write-back line, to be written
+   * - G-2
+     - When the skid register holds an older beat, an eviction beat may wait
+       in the stage, and the end of its hold is not visible at the ports.
+     - medium
+     - The interface gives what the ports show (C+1 and C+2 always, the skid
+       case exactly) and says when the end is internal. The bench checks that
+       and relies on data checks for the rest.
+     - Bench hold check; directed case of a beat that waits in the stage, to
+       be written
+   * - G-3
+     - The obligation "post the WBB free only after both beats" left open
+       whether the free may come in the cycle of beat 1's handshake.
+     - medium
+     - The free may come in that cycle, and the hold from the pins covers
+       the allocate that follows.
+     - Write-back model (M-2); directed case, to be written
+   * - G-4
+     - The stage-to-memory hold figure left out the uncertainty and the
+       derates.
+     - medium
+     - The plan gives the full sum, and the data macros are clocked a
+       segment ahead of the group.
+     - Run trial-1.2 (SRAM input class)
+   * - G-5
+     - Figures of the clock schedule table did not add up (setup room, the
+       memory derate, the release's buffer count).
+     - low
+     - Restated from the constraints and from the class script on the release
+       database.
+     - Run trial-1.2
+   * - G-6
+     - The units table's flop total was stale after the new modules.
+     - low
+     - Recounted from the synthesized netlist (8,080 flops).
+     - ``make synth``
+   * - G-7
+     - The plan put the stage in the data channels, which carry a soft
+       placement blockage.
+     - low
+     - The plan says where the placer puts the group.
+     - Run trial-1.2 (placement of the group)
+   * - M-2
+     - With the free only in a cycle after beat 1's handshake, the write-back
+       model finds no stale row with a hold from the skid register alone or
+       from the stage and skid registers, because a row 3 pin refuses a new
+       request while the memory is read. The interface now allows the free
+       in the handshake cycle (G-3).
+     - high
+     - The hold includes the handshake term, and the model lets the cache
+       post the free in the handshake cycle.
+     - ``make model`` and the race targets, to be run with the
+       handshake-cycle free

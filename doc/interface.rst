@@ -292,16 +292,26 @@ that wait there.
 
 An eviction beat (``cdat_kind`` 1) taken in cycle C holds ``wbb_ready`` low for
 every request from C+1 up to and including the cycle after the one in which
-the beat is written to the write-back memory. The beat is written in C+1 at
-the earliest, so the hold always covers C+1 and C+2. When the beat enters the
-skid register (``cdat_ready`` high in C+1 and low in C+2), the hold lasts up
-to and including the first cycle after C+2 in which ``cdat_ready`` is high.
-The hold in C+1 is formed from the handshake at the pins, because
-``wbb_ready`` for C+1 is loaded in C. A pulled beat does not hold
-``wbb_ready``. The hold lasts as long as the write-back reads that go ahead of
-the beat, and a core reset ends it. Without the hold, the beat's report could
-set a beat bit of a later allocation of its entry, and a snoop could then
-send the old line's chunk.
+the beat is written to the write-back memory. The hold in C+1 is formed from
+the handshake at the pins, because ``wbb_ready`` for C+1 is loaded in C. A
+pulled beat does not hold ``wbb_ready``, and a core reset ends the hold.
+Without the hold, the beat's report could set a beat bit of a later
+allocation of its entry, and a snoop could then send the old line's chunk.
+
+At the ports the hold shows as follows:
+
+- It always covers C+1 and C+2, because the beat is written in C+1 at the
+  earliest.
+- When ``cdat_ready`` is high in C+1 and low in C+2, the beat has entered
+  the skid register, and the hold lasts up to and including the first cycle
+  after C+2 in which ``cdat_ready`` is high.
+- When ``cdat_ready`` is low in C+1, the skid register holds an older beat,
+  and the beat may wait in the stage behind it. The end of its hold then
+  depends on the memory's reads and is not visible at the ports.
+
+The hold lasts as long as the write-back reads that go ahead of the beat.
+While it lasts no allocate is accepted, so only the 31 other entries can be
+taken on row 3 and read, two rows each, and the hold ends within 64 cycles.
 
 - The two beats of a line are consecutive transfers on ``cdat_``, beat 0 first,
   and no beat of another line comes between them. Valid may be low for some
@@ -545,13 +555,19 @@ first. Up to four write-back lines wait for the output, and a row 3 decision
 that finds the four places full replays.
 
 The D2H Data output has two entries. ``d2h_dat_valid`` and the payload come
-from the first, and the second moves up when the first is taken. A chunk is
-read from a memory, or taken from the stage or the skid register, only when
-the two entries and a memory read in flight leave room for it without
-counting a transfer in the same cycle, so ``d2h_dat_ready`` reaches no
-memory input. With ``d2h_dat_ready`` held high, the output sends one chunk
-every cycle while lines wait. A beat handshaken on ``cdat_`` in cycle C is
-sent on D2H Data in C+2 at the earliest.
+from the first, and the second moves up when the first is taken. The two
+entries and the output of the memory last read are three places for chunks.
+A chunk is read from a memory only while at most two of the three places
+are taken, and a chunk goes from the stage or the skid register to the
+entries only while no read is in flight and at most one entry is taken. A
+transfer in the same cycle is not counted, so ``d2h_dat_ready`` reaches no
+memory input. A pulled beat that the line being sent needs now or next, and
+that cannot go to the entries in its cycle, waits in the skid register or
+the stage instead of its staging slot while a read could still take place,
+so that a pulled line that follows a write-back line costs no idle cycle.
+With ``d2h_dat_ready`` held high, the output sends one chunk every cycle
+while lines wait. A beat handshaken on ``cdat_`` in cycle C is sent on D2H
+Data in C+2 at the earliest.
 
 There are 32 staging slots. A data pull names the lowest free slot in
 ``pull_slot``. The slot is held from the decision until chunk 1 of its line
@@ -638,10 +654,10 @@ before D2H Resp valid.
        row is read and its notice is accepted.
    * - WBB free or allocate and an eviction beat taken on ``cdat_``
      - No WBB change of any entry is accepted from the cycle after the beat's
-       handshake up to and including the cycle after it is written. A free or
-       allocate of the beat's entry therefore comes after the beat has been
-       written and reported, so a snoop never sees a beat of an earlier
-       allocation of the entry.
+       handshake C up to and including the cycle after it is written. A free
+       of the beat's entry may be accepted in C itself, but the allocate that
+       follows comes after the beat has been written and reported, so a snoop
+       never sees a beat of an earlier allocation of the entry.
    * - Pull and an eviction or refill of its way
      - Before the handshake of a state-changing pull no update or WBB change is
        accepted. For a SnpCur data pull, the cache may evict and refill the
@@ -708,7 +724,7 @@ The cache must:
 - Send DirtyEvict after its eviction update has been accepted, send both
   beats of a dirty eviction after its WBB allocate, and post the WBB free only
   after the entry's GO-WritePull (any of the five GO messages) and, for a
-  dirty entry, both beats.
+  dirty entry, no earlier than the cycle in which its second beat is taken.
 - Treat a state change as taking effect at its ``upd_`` handshake, and store
   to an E line only after its E to M update has been accepted.
 - Send write-pull data only after the WBB free of the entry has been accepted,

@@ -88,7 +88,7 @@ Flop counts are those of the synthesized netlist at ``PRB_DEPTH`` = 48.
      - core
      - write-back and staging macros, slot table, write-back read queue,
        line order and fetch
-     - 1,402
+     - 861
    * - ``srg_data_return``
      - core
      - data return input stage and skid register, their memory writes and
@@ -97,7 +97,7 @@ Flop counts are those of the synthesized netlist at ``PRB_DEPTH`` = 48.
    * - ``srg_d2h_output``
      - core
      - the two D2H Data output entries
-     - 550
+     - 552
    * - ``srg_regs``
      - core
      - CTRL, counters, parity log, core side of the register handshake
@@ -118,8 +118,9 @@ Flop counts are those of the synthesized netlist at ``PRB_DEPTH`` = 48.
        synchronizer
      -
 
-The total is 7,539 flops. The PRB holds 1,920 address flops and the WBB
-1,280, so the two copies are over 40% of the flops.
+The total is 8,080 flops, 541 more than release 1.1's 7,539 for the input
+stage and the second output entry. The PRB holds 1,920 address flops and the
+WBB 1,280, so the two copies are about 40% of the flops.
 
 The counters, the parity log and the enables live in the core domain because
 their events come at up to one per core cycle. The AHB-Lite slave reaches them
@@ -255,10 +256,10 @@ the output on a write, so this is a requirement on the memories that we cannot
 check against the kit.
 
 From release 1.1 on, an eviction beat that waits in the skid register holds
-``wbb_ready`` low until it has been written, so that its report cannot reach a
-later allocation of its WBB entry (interface, Handshakes). From release 1.2
-the hold starts in the cycle after the beat's handshake and covers the input
-stage too.
+``wbb_ready`` low up to the cycle after it has been written, so that its
+report cannot reach a later allocation of its WBB entry (interface,
+Handshakes). From release 1.2 the hold starts in the cycle after the beat's
+handshake and covers the input stage too.
 
 Data return stage
 -----------------
@@ -267,8 +268,10 @@ At release 1.0 the data return pins went straight to the write data of both
 64x256 macros, to the skid register and to the D2H Data register. The port
 arrives at 0 ps of minimum input delay from the mean register clock, and the
 macros ask for 50 ps of hold, so hold repair put two or three buffers on each
-of the 512 write data pins, about 2,730 of the 4,812 hold buffers on paths
-from ``cdat_`` (run signoff-fifth). ``cdat_beat`` also fanned out into the
+of the 512 write data pins and one or two on each register input that the port
+reached. The project's hold class script (run trial-1.2) counts 3,036 of the
+4,812 hold buffers of the release database on paths from ``cdat_`` or from the
+skid and D2H Data registers, and 289 more on other paths into the memories. ``cdat_beat`` also fanned out into the
 dirty data registers, the block's worst setup path (+8.5 ps at SS), and
 ``d2h_dat_ready`` reached ``ce``, ``we``, ``addr`` and the write data select
 of both data macros, so they could not be clocked ahead of the registers.
@@ -288,10 +291,14 @@ The data return now has three parts:
   entries' load enables and the slot table. The macro output remains the
   third place, which keeps one chunk a cycle with a three-cycle loop from a
   transfer to the next read's data.
+- A pulled beat that the line being sent needs now or next is kept out of
+  the staging memory while the output will have room for it within a cycle,
+  so that the line does not pay a staging write and read (design review G-1).
 
-The input stage and the skid register sit in the data macro channels beside
-the ``cdat_`` pins, and the output entries above the data macros below the
-``d2h_dat_`` pins. The stage adds one cycle to a pulled line on its way to
+The placer puts the input stage and the skid register in the band over the
+data macros and at the top of their channels, near the ``cdat_`` pins, and the
+output entries in the band below the ``d2h_dat_`` pins (run trial-1.2). The
+channels keep their soft blockage. The stage adds one cycle to a pulled line on its way to
 D2H Data and none to a write-back line. The snoop rate (one a cycle), the
 D2H Data rate (two cycles a line) and the clean-response latency (4 cycles,
 at most 6) do not change.
@@ -305,53 +312,74 @@ Clock schedule
 ~~~~~~~~~~~~~~
 
 The stage, the skid register and the two output entries (the data return
-group, about 1,090 registers) hang on one early tap, one tree segment ahead of
-the mean register arrival (about 19 ps at FF and 35 ps at SS), inside the
-59 ps window of port registers. The two data macros are clocked one segment
-ahead of the group, and the tag macros, whose inputs all start at registers,
-one segment ahead of the mean as a first cut. Each tap is timed separately at
-SS for setup, with the macros' 1.144 derate, and at FF for hold, because
-removing a segment also removes common-path credit (design review DR-18).
-The port budget reference, the mean register arrival, leaves the macros out.
+group, 1,082 registers) hang on one early tap, about one tree segment ahead
+of the mean register arrival. The two data macros are clocked about one
+segment ahead of the group, and the tag macros, whose inputs all start at
+registers, one segment ahead of the mean as a first cut. A segment is about
+19 ps at FF and 35 ps at SS. Removing one also removes common-path credit, so
+each tap is measured at both corners (design review DR-18).
 
-Paths of the new schedule, at SS for setup and FF for hold, before repair:
+The group gets a sub-tree of its own, built by the tree builder under one
+root buffer, so the main tree sees one load more. The root's tap, and each
+macro buffer's, is chosen among the nets above the nearest leaf of the main
+tree by timing the clock pins that it feeds with each in turn: the early
+arrival at FF against the hold target and the late arrival at SS against
+the setup target. A tap far from its loads adds wire, which both corners see
+alike, so it can meet the FF target while it takes far more than a segment
+at SS. The macro buffers load the tree, so the group's tap is chosen again
+after them. The port budget reference is the register nearest the mean
+arrival at every corner, which the early group moves about 2 ps earlier.
+
+The minimum delay of 0 ps on both the ``cdat_`` inputs and the ``d2h_dat_``
+outputs bounds the group's advance from both sides at FF:
+
+- A ``cdat_`` pin reaches the stage through the port buffer and the load mux
+  (about 25 ps at FF). Against 10 ps of uncertainty, the register's hold and
+  the early and late derates on the two clock paths, the stage needs about
+  17 ps of advance with the 5 ps repair margin.
+- The output entries drive ``d2h_dat_`` through an inverter and the port
+  buffer. At the mean these outputs keep 28 ps of hold at FF (run
+  trial-1.2), so the entries can be at most about 23 ps ahead.
+
+The window from 17 to 23 ps is narrow, and the trial's taps do not hold the
+group inside it (run trial-1.2). Splitting the group, with the stage and
+skid register further ahead than the output entries, widens it, and costs
+padding on the hop from the stage to the entries.
+
+Paths of the schedule, at SS for setup and FF for hold:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Path
-     - Setup room (SS)
+     - Setup (SS)
      - Hold (FF)
    * - ``cdat_`` pins to the stage
-     - 476 ps budget less 35 ps of tap, for wire and a buffer
-     - 0 ps input against a clock 19 ps early, so no padding
+     - 476 ps budget less the group's advance, for wire and a buffer
+     - needs about 17 ps of advance, as above
    * - stage and skid register to the data macro pins
-     - one period less 35 ps of tap, clock to output, 60 ps of macro setup
-       and uncertainty, about 980 ps for a mux and 40 um of wire
-     - launch 19 ps early, capture 38 ps early, 50 ps of macro hold, so
-       1 ps of logic after about 30 ps of clock to output is enough
+     - one period less a segment, 35 ps of uncertainty, about 65 ps of
+       clock to output and 60 ps of macro setup (55 ps derated): about
+       980 ps for a mux and 40 um of wire
+     - launch one segment after the capture, against 55 ps of derated
+       macro hold and 10 ps of uncertainty: clock to output and the mux
+       (about 40 ps) cover it
    * - data macro output to the output entries
-     - one period plus 35 ps, for the macro's 274 ps read and a mux
-     - about 196 ps of early-derated macro read, no risk
+     - one period plus a segment, for the macro's read and a mux
+     - ample, from the macro's read
    * - stage to skid register and output entries
      - one period, for a mux
      - same tap, as for any register pair
    * - output entries to ``d2h_dat_`` pins
-     - 606 ps budget plus 35 ps of early launch
-     - 0 ps minimum output delay, launch 19 ps early against clock to
-       output and the port buffer
+     - 606 ps budget plus the advance
+     - bounds the advance, as above
    * - ``d2h_dat_ready`` to the entries' load enables
-     - 646 ps budget less 35 ps of tap, for a buffer tree to 550 enables
-     - 0 ps input against a clock 19 ps early
+     - 646 ps budget less the advance, for a buffer tree to 552 enables
+     - 0 ps input against an early clock
    * - ``cdat_valid`` and ``cdat_kind`` to the ``wbb_ready`` register
      - 476 ps budget, for two gates and about 100 um of wire
      - mean clock, so the repair margin of port paths applies
-
-The kit's Liberty for these macros is typical only. Every figure that rests on
-them is an estimate, and the constraints give them 10% derates either way on
-top of the corner's. The kit's behavioural model of the 256x34 ORs writes and
-the 64x256 has none, so the testbench carries its own models of both.
 
 Clocks
 ------
