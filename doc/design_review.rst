@@ -455,9 +455,10 @@ marked "to be written" does not exist yet.
        model finds no stale row with a hold from the skid register alone or
        from the stage and skid registers, because a row 3 pin refuses a new
        request while the memory is read. The interface now allows the free
-       in the handshake cycle (G-3).
+       in the handshake cycle (G-3), and with it both rules fail.
      - high
      - The hold includes the handshake term, and the model lets the cache
        post the free in the handshake cycle.
-     - ``make model`` and the race targets, to be run with the
-       handshake-cycle free
+     - ``make model`` (release 1.2 rule passes), ``make model-races``
+       (release 1.0, skid-only and late holds each find the stale row),
+       run model-1.2

@@ -877,13 +877,24 @@ Model           States     Rules fired  Run time         Result
 ``messages.m``  6,253,216  26,116,976   56 s             no error, both liveness
                                                          properties hold
 ``pipeline.m``  811,774    4,495,642    101 s            no error, liveness holds
-``writeback.m`` 358,568    4,371,376    62 s             no error (release 1.1 rule)
+``writeback.m`` 352,020    3,512,308    63 s             no error (release 1.2 rule)
 =============== ========== ============ ================ ===========================
 
 ``make model`` takes about four minutes in all, with generation and
-compilation. ``make model-race`` checks the write-back model with release 1.0's
-rule and passes only when the verifier reports the stale row, which it does in
-about 10 s (97,665 states at four threads).
+compilation. ``make model-races`` checks the write-back model with three wrong
+holds of ``wbb_ready`` and passes only when the verifier reports the stale row
+for each (run model-1.2):
+
+=================================================== ============== ==============
+Hold of ``wbb_ready``                               Target         Result
+=================================================== ============== ==============
+none (release 1.0)                                  model-race     stale row, about 10 s
+eviction beat in the skid register (release 1.1)    model-race-skid stale row, about 15 s
+beat in the stage or skid register, no pin term     model-race-late stale row, about 12 s
+=================================================== ============== ==============
+
+The state counts of a failing run vary from run to run, because the four
+threads stop at the first error they meet.
 
 The message model has two lines in one set and one way, one PRB entry, one WBB
 entry, a one-entry snoop queue and one snoop in flight per line. Its agents
@@ -912,23 +923,35 @@ exact bank priority, the D2H Data path, D2H Resp back pressure, parity, GO
 with state I and two buffer events in one cycle.
 
 The write-back model covers the D2H Data side of the WBB, which the pipeline
-model leaves out, at the smallest size at which an eviction beat can wait in
-the skid register long enough: two WBB entries kept in full with a line tag in
-each row, three lines, one write-back line being read and one queued, and
-snoops that take lines of other entries, which only add reads that pin their
-own entry. It has the one-beat skid register with reads winning the macro, the
-beat report one cycle after the write, the registered ``wbb_`` port with
-``wbb_ready`` as a register and the pinned rule, the D2H Data register with its
-ready chosen every cycle, and a cache that keeps its obligations (beats after
-the allocate, the free after GO-WritePull and both beats, an allocate only of a
-free entry). Its invariant is that every row that a row 3 read has still to
-fetch holds the line that the snoop decided on. With release 1.0's rule it
-finds the case of design review ECO-1 in ten cycles. The release 1.1 rule, which
-holds ``wbb_ready`` low while the skid register holds an eviction beat, passes.
-It leaves out pulled lines and the staging macro, the mirror, the PRB and
-state-changing pulls, parks and the other table rows, the four-place limit of
-the write-back queue, D2H Resp, clean evictions and write-pull data, and checks
-no liveness.
+model leaves out, at the smallest size at which an eviction beat can wait long
+enough: two WBB entries kept in full with a line tag in each row, three lines,
+one write-back line being read and one queued, and snoops that take lines of
+other entries, which only add reads that pin their own entry. It has the input
+stage and the skid register as two entries, with reads winning the macro, the
+skid register writing before the stage and the stage moving to an empty skid
+register only, the beat report one cycle after the write, the registered
+``wbb_`` port with ``wbb_ready`` as a register loaded from the previous cycle's
+state and the pinned rule, and a cache that keeps its obligations (beats after
+the allocate, the free after GO-WritePull and no earlier than the cycle of beat
+1's handshake, an allocate only of a free entry). A line read may happen or
+wait in any cycle, in place of the D2H Data output. Its invariant is that every
+row that a row 3 read has still to fetch holds the line that the snoop decided
+on. With release 1.0's rule it finds the case of design review ECO-1 in ten
+cycles.
+
+With the free only in a cycle after beat 1's handshake, a hold from the skid
+register alone, or from the stage and skid register without the pin term,
+passes too: a write-back read pins its entry, and while an entry is pinned a
+free offered for the first time is refused, so the free comes a cycle later
+and the allocate finds the beat held (design review M-2). With the free in the
+handshake cycle, both fail in seven to ten cycles: the free is accepted in C,
+the allocate in C+1 while the beat is in the stage, and the beat's report
+reaches the copy together with the allocate. The release 1.2 rule, with the
+pin term, passes. The model leaves out the D2H Data output entries, pulled
+lines and the staging macro, the mirror, the PRB and state-changing pulls,
+parks and the other table rows, the four-place limit of the write-back queue,
+core reset, D2H Resp, clean evictions and write-pull data, refused ``cdat_``
+offers and the 64-cycle bound of the hold, and checks no liveness.
 
 The models needed these decisions, which the interface document states:
 
@@ -945,8 +968,9 @@ The models needed these decisions, which the interface document states:
    eviction of a line now I, and turns a waiting dirty WBB allocate into a
    clean one (line now S) or drops it (line now I).
 6. The cache sends DirtyEvict after its eviction update is accepted, frees the
-   WBB entry only after GO-WritePull and both beats, and sends write-pull data
-   after the free, bogus exactly when the entry's notice was received.
+   WBB entry only after GO-WritePull and no earlier than the cycle of its
+   second beat, and sends write-pull data after the free, bogus exactly when
+   the entry's notice was received.
 7. The cache fills only a way that is I or holds the same line.
 8. The host holds a line from its snoop until the snoop's response and data
    have arrived, and sends no GO or GO-WritePull for it meanwhile.

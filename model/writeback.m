@@ -1,13 +1,19 @@
 -- TYPES AND SIZES
 
+-- Eviction beats that hold wbb_ready low: none (release 1.0), a beat in the
+-- skid register (release 1.1), a beat in the stage or the skid register, or
+-- also a beat at the pins from its handshake (release 1.2).
+type
+  Hold: enum {HOLD_NONE, HOLD_SKID, HOLD_LATE, HOLD_NEW};
+
 -- The modelled WBB entries are kept in full. Lines that snoops take from
 -- other entries appear only as reads in the write-back queue, which pin
 -- their entry until the second row is reported.
 const
+  HOLD_RULE: HOLD_NEW;
   WBB_COUNT: 2;
   LINE_COUNT: 3;
   READ_DEPTH: 1;          -- lines queued behind the one being read
-  ECO_RULE: true;         -- a held eviction beat holds wbb_ready low
 
   NO_ENTRY: WBB_COUNT;
   OTHER_LINE: WBB_COUNT;  -- a snoop takes a line of another entry
@@ -77,6 +83,12 @@ var
 -- WRITE-BACK DATA PATH
 
   rows: array [Entry] of array [Beat] of Line;    -- line whose beat each row holds
+  stage: record           -- input stage, a beat taken in the previous cycle
+    valid: boolean;
+    entry: Entry;
+    beat: Beat;
+    line: Line;
+  end;
   skid: record
     valid: boolean;
     entry: Entry;
@@ -96,8 +108,6 @@ var
     line: Line;
     beat: Beat;
   end;
-  readValid: boolean;     -- row held on the macro output
-  d2hValid: boolean;
   rowsReport: record      -- wbb_rows_read to the WBB copy
     valid: boolean;
     source: Source;
@@ -199,7 +209,8 @@ begin
   return (post - 1) % LINE_COUNT;
 end;
 
-function postLegal(post: Post): boolean;
+-- The free of a dirty entry may go with the handshake of its second beat.
+function postLegal(post: Post; beatPick: Pick): boolean;
 var
   e: Entry;
 begin
@@ -210,7 +221,8 @@ begin
   case ALLOCATE:
     return request.op = NO_REQUEST & !cache[e].valid & lineFree(postLine(post));
   case FREE:
-    return request.op = NO_REQUEST & cache[e].valid & cache[e].pulled & cache[e].beats = 2;
+    return request.op = NO_REQUEST & cache[e].valid & cache[e].pulled
+           & (cache[e].beats = 2 | (cache[e].beats = 1 & beatPick = e));
   end;
   return false;
 end;
@@ -256,6 +268,8 @@ startstate
   wbbReady := true;
 
   undefine rows;
+  undefine stage;
+  stage.valid := false;
   undefine skid;
   skid.valid := false;
   undefine beatReport;
@@ -266,23 +280,25 @@ startstate
   end;
   undefine current;
   current.valid := false;
-  readValid := false;
-  d2hValid := false;
   undefine rowsReport;
   rowsReport.valid := false;
 end;
 
 -- ONE CORE CYCLE
 
-ruleset post: Post; beatPick: Pick; goPick: Pick; snoop: Snoop; pullReady: boolean; d2hReady: boolean do
+-- cdat_ready is a register equal to an empty skid register, and an offer
+-- that is refused changes nothing, so only beats that are taken are offered.
+-- D2H Data back-pressure is left free, so a line read may happen in any
+-- cycle or wait.
+ruleset post: Post; beatPick: Pick; goPick: Pick; snoop: Snoop; pullReady: boolean; read: boolean do
   rule "cycle"
-    postLegal(post)
-    & (beatPick != NO_ENTRY -> beatLegal(beatPick))
+    postLegal(post, beatPick)
+    & (beatPick != NO_ENTRY -> beatLegal(beatPick) & !skid.valid)
     & (goPick != NO_ENTRY -> cache[goPick].valid & !cache[goPick].pulled & snoop != goPick
                              & !readingEntry(goPick) & !noticePending(goPick))
     & snoopLegal(snoop, post)
     & (pullReady -> notices[0].valid)
-    & (d2hReady -> d2hValid)
+    & (read -> current.valid)
   ==>
   var
     wbbTake: boolean;
@@ -290,14 +306,13 @@ ruleset post: Post; beatPick: Pick; goPick: Pick; snoop: Snoop; pullReady: boole
     noticeDone: boolean;
     beatEntry: Entry;
     beat: Beat;
-    skidHeld: boolean;
-    skidEntry: Entry;
-    readLoad: boolean;
-    fetch: boolean;
+    beatLine: Line;
+    evictHold: boolean;
     finish: boolean;
     take: boolean;
     skidWrite: boolean;
-    beatWrite: boolean;
+    stageWrite: boolean;
+    stageMove: boolean;
     pinned: array [Entry] of boolean;
     anyPinned: boolean;
     requestClear: boolean;
@@ -314,28 +329,36 @@ ruleset post: Post; beatPick: Pick; goPick: Pick; snoop: Snoop; pullReady: boole
       end;
     end;
     wbbTake := request.op != NO_REQUEST & wbbReady;
-    cdatTake := beatPick != NO_ENTRY & !skid.valid;
-    if beatPick != NO_ENTRY then
+    cdatTake := beatPick != NO_ENTRY;
+    if cdatTake then
       beatEntry := beatPick;
+      beat := cache[beatEntry].beats;
+      beatLine := cache[beatEntry].line;
+      cache[beatEntry].beats := beat + 1;
     end;
     noticeDone := notices[0].valid & pullReady;
-    if cdatTake then
-      beat := cache[beatEntry].beats;
-    end;
-    skidHeld := skid.valid;
-    if skidHeld then
-      skidEntry := skid.entry;
+
+    -- EVICTION HOLD
+    switch HOLD_RULE
+    case HOLD_NEW:
+      evictHold := cdatTake | stage.valid | skid.valid;
+    case HOLD_LATE:
+      evictHold := stage.valid | skid.valid;
+    case HOLD_SKID:
+      evictHold := skid.valid;
+    else
+      evictHold := false;
     end;
 
     -- WRITE-BACK MACRO PORT
-    -- Reads win the macro. The skid beat writes ahead of a new beat, and
-    -- cdat_ready is low while the skid is full.
-    readLoad := readValid & (!d2hValid | d2hReady);
-    fetch := current.valid & (!readValid | readLoad);
-    finish := fetch & current.beat = 1;
+    -- Reads win the macro and the skid beat writes ahead of the stage. A
+    -- stage beat that loses moves on only into a skid register that was empty
+    -- at the start of the cycle, so it may stay in the stage.
+    finish := read & current.beat = 1;
     take := (!current.valid | finish) & queue[0].valid;
-    skidWrite := skid.valid & !fetch;
-    beatWrite := cdatTake & !fetch;
+    skidWrite := skid.valid & !read;
+    stageWrite := stage.valid & !read & !skid.valid;
+    stageMove := stage.valid & read & !skid.valid;
 
     -- WBB COPY
     -- The allocate clears the beat bits before a report of the same cycle
@@ -425,23 +448,26 @@ ruleset post: Post; beatPick: Pick; goPick: Pick; snoop: Snoop; pullReady: boole
       beatReport.beat := skid.beat;
       undefine skid;
       skid.valid := false;
-    elsif beatWrite then
-      rows[beatEntry][beat] := cache[beatEntry].line;
+    elsif stageWrite then
+      rows[stage.entry][stage.beat] := stage.line;
       beatReport.valid := true;
-      beatReport.entry := beatEntry;
-      beatReport.beat := beat;
+      beatReport.entry := stage.entry;
+      beatReport.beat := stage.beat;
     else
       undefine beatReport;
       beatReport.valid := false;
     end;
-    if cdatTake & fetch then
-      skid.valid := true;
-      skid.entry := beatEntry;
-      skid.beat := beat;
-      skid.line := cache[beatEntry].line;
+    if stageMove then
+      skid := stage;
     end;
     if cdatTake then
-      cache[beatEntry].beats := cache[beatEntry].beats + 1;
+      stage.valid := true;
+      stage.entry := beatEntry;
+      stage.beat := beat;
+      stage.line := beatLine;
+    elsif stageWrite | stageMove then
+      undefine stage;
+      stage.valid := false;
     end;
 
     -- LINE FETCH
@@ -457,8 +483,6 @@ ruleset post: Post; beatPick: Pick; goPick: Pick; snoop: Snoop; pullReady: boole
       undefine rowsReport;
       rowsReport.valid := false;
     end;
-    readValid := fetch | (readValid & !readLoad);
-    d2hValid := readLoad | (d2hValid & !d2hReady);
     if take then
       current.valid := true;
       current.source := queue[0].source;
@@ -480,7 +504,7 @@ ruleset post: Post; beatPick: Pick; goPick: Pick; snoop: Snoop; pullReady: boole
     elsif finish then
       undefine current;
       current.valid := false;
-    elsif fetch then
+    elsif read then
       current.beat := 1;
     end;
 
@@ -498,8 +522,7 @@ ruleset post: Post; beatPick: Pick; goPick: Pick; snoop: Snoop; pullReady: boole
     end;
 
     -- WBB READY
-    -- An entry is pinned on a snoop's rows and notice. Release 1.1 also holds
-    -- ready low for every request while the skid register holds a beat.
+    -- An entry is pinned on a snoop's rows and notice.
     for e: Entry do
       pinned[e] := readingEntry(e) | noticePending(e);
     end;
@@ -508,7 +531,7 @@ ruleset post: Post; beatPick: Pick; goPick: Pick; snoop: Snoop; pullReady: boole
     if requestClear then
       requestClear := !pinned[request.entry];
     end;
-    wbbReady := !(ECO_RULE & skidHeld) & (!anyPinned | requestClear);
+    wbbReady := !evictHold & (!anyPinned | requestClear);
   end;
 end;
 
