@@ -11,6 +11,8 @@
     "rtl/srg_tag_way.sv",
     "rtl/srg_conflict.sv",
     "rtl/srg_resp.sv",
+    "rtl/srg_data_return.sv",
+    "rtl/srg_d2h_output.sv",
     "rtl/srg_dirty_data.sv",
     "rtl/srg_ahb_slave.sv",
     "rtl/srg_regs.sv",

@@ -772,7 +772,10 @@ Utilization         52.0% floorplan, 54.4% placed, 57.5% routed
 =================== ==========================================
 
 From here on, a change to the RTL needs a reason from a report, a review or
-a failing test, named in its commit.
+a failing test, named in its commit. Release 1.1 changed it by an ECO for the skid
+register race (design review ECO-1). Release 1.2 changes it for the hold
+buffer classes and the worst setup paths of run signoff-fifth (Data return
+stage), with the outline kept.
 
 Verification
 ------------

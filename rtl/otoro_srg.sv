@@ -177,7 +177,7 @@ module otoro_srg #(
   logic        evict_beat_num;
   logic        wbb_rows_read;
   logic [4:0]  wbb_rows_read_index;
-  logic        evict_held;
+  logic        evict_hold;
 
   // CONTROL WIRES
   logic        parity_en;
@@ -317,7 +317,7 @@ module otoro_srg #(
     .evict_beat_num      (evict_beat_num),
     .wbb_rows_read       (wbb_rows_read),
     .wbb_rows_read_index (wbb_rows_read_index),
-    .evict_held          (evict_held),
+    .evict_hold          (evict_hold),
     .issue_addr          (issue_addr),
     .decide_addr         (decide_addr),
     .prb_match           (prb_match),
@@ -442,7 +442,7 @@ module otoro_srg #(
     .evict_beat_num      (evict_beat_num),
     .wbb_rows_read       (wbb_rows_read),
     .wbb_rows_read_index (wbb_rows_read_index),
-    .evict_held          (evict_held),
+    .evict_hold          (evict_hold),
     .cdat_valid          (cdat_valid),
     .cdat_ready          (cdat_ready),
     .cdat_kind           (cdat_kind),

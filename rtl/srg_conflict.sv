@@ -31,7 +31,7 @@ module srg_conflict #(
   input  logic        evict_beat_num,
   input  logic        wbb_rows_read,
   input  logic [4:0]  wbb_rows_read_index,
-  input  logic        evict_held,
+  input  logic        evict_hold,
   // snoop address at issue and at decision
   input  logic [39:0] issue_addr,
   input  logic [39:0] decide_addr,
@@ -448,11 +448,10 @@ module srg_conflict #(
   // Ready is a register, so it cannot refuse a request that it has not seen. While
   // any entry is pinned, ready rises only for a request that was waiting in the
   // previous cycle and does not touch a pinned entry. A pull handshake lets the
-  // cache recompute its request, so it needs another look. Ready stays low while an
-  // eviction beat waits in the skid register, because its report would otherwise set
-  // a beat bit of a later allocation of its entry. The hold starts a cycle after the
-  // beat's handshake. That is safe because a beat goes to the skid register only
-  // during a write-back read, and a row 3 pin already limits ready in that cycle.
+  // cache recompute its request, so it needs another look. Ready stays low from the
+  // cycle after an eviction beat's handshake until the cycle after the beat is
+  // written, because its report would otherwise set a beat bit of a later allocation
+  // of its entry.
   logic wbb_any_pinned_next;
   logic wbb_request_clear;
 
@@ -463,7 +462,7 @@ module srg_conflict #(
     if (rst) begin
       wbb_ready_q <= 1'b0;
     end else begin
-      wbb_ready_q <= ports_open && !hold_next && !evict_held && (!wbb_any_pinned_next || wbb_request_clear);
+      wbb_ready_q <= ports_open && !hold_next && !evict_hold && (!wbb_any_pinned_next || wbb_request_clear);
     end
   end
 

@@ -20,7 +20,7 @@ module srg_dirty_data (
   output logic         evict_beat_num,
   output logic         wbb_rows_read,
   output logic [4:0]   wbb_rows_read_index,
-  output logic         evict_held,
+  output logic         evict_hold,
   // data return port
   input  logic         cdat_valid,
   output logic         cdat_ready,
@@ -53,20 +53,20 @@ module srg_dirty_data (
   logic         read_beat;
   logic [11:0]  read_uqid;
 
+  logic         stage_valid;
+  logic         stage_first;
+  logic         stage_kind;
+  logic [4:0]   stage_index;
+  logic         stage_beat;
+  logic [255:0] stage_data;
+
   logic         skid_valid;
   logic         skid_kind;
   logic [4:0]   skid_index;
   logic         skid_beat;
   logic [255:0] skid_data;
 
-  logic         d2h_valid_q;
-  logic [11:0]  d2h_uqid_q;
-  logic         d2h_chunk_q;
-  logic [255:0] d2h_data_q;
-  logic         d2h_staging_q;              // register holds a staging line
-  logic [4:0]   d2h_slot_q;
-
-  logic         cdat_ready_q;
+  logic [1:0]   output_count;
 
   logic [31:0]  slot_busy;
   logic [1:0]   slot_written [32];
@@ -75,56 +75,57 @@ module srg_dirty_data (
   logic [255:0] staging_rdata;
   logic [255:0] writeback_rdata;
 
-  // DATA RETURN TRANSFER
-  logic cdat_take;
-  logic cdat_pulled;
-  logic cdat_evict;
+  // BEATS IN THE STAGE
+  // A beat that waits in the stage counts for line order only in its first cycle.
+  logic stage_pulled;
+  logic stage_arrive;
 
-  assign cdat_take   = cdat_valid && cdat_ready;
-  assign cdat_pulled = cdat_take && (cdat_kind == SOURCE_STAGING);
-  assign cdat_evict  = cdat_take && (cdat_kind == SOURCE_WRITEBACK);
+  assign stage_pulled = stage_valid && (stage_kind == SOURCE_STAGING);
+  assign stage_arrive = stage_pulled && stage_first;
 
   // FETCH OF THE CURRENT LINE
-  // A beat goes straight to the D2H register only when no macro read is ahead of it,
-  // so the beats leave in fetch order.
-  logic d2h_free;
+  // Room in the D2H Data output is counted from registers alone, so d2h_dat_ready
+  // reaches no memory input. The macro output is the third place: a read needs one
+  // free place among the two entries and the output, and a direct beat needs a free
+  // entry and no read ahead of it, so the beats leave in fetch order.
+  logic output_sent;
   logic read_load;
-  logic read_free;
+  logic read_room;
   logic direct_free;
   logic line_written;
   logic skid_match;
-  logic cdat_match;
+  logic stage_match;
   logic fetch_read;
   logic fetch_skid;
-  logic fetch_cdat;
+  logic fetch_stage;
   logic fetch_done;
   logic line_finish;
 
-  assign d2h_free    = !d2h_valid_q || d2h_dat_ready;
-  assign read_load   = read_valid && d2h_free;
-  assign read_free   = !read_valid || read_load;
-  assign direct_free = d2h_free && !read_valid;
+  assign output_sent = d2h_dat_valid && d2h_dat_ready;
+  assign read_load   = read_valid && ((output_count != 2'd2) || output_sent);
+  assign read_room   = !((output_count == 2'd2) && read_valid);
+  assign direct_free = !read_valid && (output_count != 2'd2);
 
   assign line_written = slot_written[line_index][line_beat];
   assign skid_match   = skid_valid && (skid_kind == SOURCE_STAGING) && (skid_index == line_index) && (skid_beat == line_beat);
-  assign cdat_match   = cdat_pulled && (cdat_index == line_index) && (cdat_beat == line_beat);
+  assign stage_match  = stage_pulled && (stage_index == line_index) && (stage_beat == line_beat);
 
-  assign fetch_read  = line_valid && read_free && ((line_source == SOURCE_WRITEBACK) || line_written);
+  assign fetch_read  = line_valid && read_room && ((line_source == SOURCE_WRITEBACK) || line_written);
   assign fetch_skid  = line_valid && (line_source == SOURCE_STAGING) && !line_written && skid_match && direct_free;
-  assign fetch_cdat  = line_valid && (line_source == SOURCE_STAGING) && !line_written && !skid_match && cdat_match && direct_free;
-  assign fetch_done  = fetch_read || fetch_skid || fetch_cdat;
+  assign fetch_stage = line_valid && (line_source == SOURCE_STAGING) && !line_written && !skid_match && stage_match && direct_free;
+  assign fetch_done  = fetch_read || fetch_skid || fetch_stage;
   assign line_finish = fetch_done && line_beat;
 
   // LINE ORDER
   // Lines leave in the order they became ready: a write-back line when the pipeline
-  // asks for it, a pulled line when its beat 0 arrives. A pulled line that arrives
-  // while nothing else waits skips the queue and may go straight to D2H Data.
+  // asks for it, a pulled line when its beat 0 reaches the stage. A pulled line that
+  // arrives while nothing else waits skips the queue and may go straight to D2H Data.
   logic         order_empty;
   logic         order_head;
   logic         line_take;
   logic         bypass_start;
   logic         bypass_load;
-  logic         direct_cdat;
+  logic         direct_stage;
   logic         push_pulled;
   logic         push_writeback;
   logic [4:0]   pending_slot_head;
@@ -132,12 +133,23 @@ module srg_dirty_data (
   logic [11:0]  writeback_head_uqid;
 
   assign line_take    = (!line_valid || line_finish) && !order_empty;
-  assign bypass_start = !line_valid && order_empty && cdat_pulled && !cdat_beat;
+  assign bypass_start = !line_valid && order_empty && stage_arrive && !stage_beat;
   assign bypass_load  = bypass_start && direct_free;
-  assign direct_cdat  = fetch_cdat || bypass_load;
+  assign direct_stage = fetch_stage || bypass_load;
 
-  assign push_pulled    = cdat_pulled && !cdat_beat && !bypass_start;
+  assign push_pulled    = stage_arrive && !stage_beat && !bypass_start;
   assign push_writeback = wbb_read;
+
+  // A pulled beat that the current line needs now or next, and that cannot go to D2H
+  // Data this cycle, stays out of the staging memory while the output has room for
+  // it within a cycle, because its write and read would leave D2H Data idle for a
+  // cycle. It waits in the skid register or the stage instead.
+  logic stage_for_line;
+  logic stage_keep;
+
+  assign stage_for_line = line_valid && (line_source == SOURCE_STAGING) && (stage_index == line_index) && !line_finish
+                       && (stage_beat == (line_beat || fetch_done));
+  assign stage_keep     = stage_pulled && !direct_stage && read_room && (stage_for_line || bypass_start);
 
   // CURRENT LINE REGISTER
   always_ff @(posedge clk) begin
@@ -161,8 +173,8 @@ module srg_dirty_data (
       end
     end else if (bypass_start) begin
       line_source <= SOURCE_STAGING;
-      line_index  <= cdat_index;
-      line_uqid   <= slot_uqid[cdat_index];
+      line_index  <= stage_index;
+      line_uqid   <= slot_uqid[stage_index];
       line_beat   <= bypass_load;
     end else if (fetch_done) begin
       line_beat <= 1'b1;
@@ -170,8 +182,8 @@ module srg_dirty_data (
   end
 
   // MACRO READ STAGE
-  // The macro output holds its row until the next read, so it serves as the stage
-  // register and a new read waits until the D2H register takes the old one.
+  // The macro output holds its row until the next read, so it serves as the read
+  // stage register and a new read waits until the output entries take the old one.
   always_ff @(posedge clk) begin
     if (rst) begin
       read_valid <= 1'b0;
@@ -189,48 +201,61 @@ module srg_dirty_data (
     end
   end
 
-  // MACRO PORT ARBITRATION
-  // Reads win both macros. The skid register writes before a new beat, and a beat
-  // that finds its macro busy goes to the skid register. A skid beat that the current
-  // line needs next stays there and goes straight to D2H Data, because a staging write
-  // and read would cost the port two cycles.
-  logic staging_read;
-  logic skid_to_staging;
-  logic cdat_to_staging;
-  logic writeback_read;
-  logic skid_to_writeback;
-  logic cdat_to_writeback;
-  logic cdat_to_skid;
-  logic skid_leave;
+  // INPUT STAGE AND SKID REGISTER
+  logic         staging_read;
+  logic         writeback_read;
+  logic         staging_write;
+  logic [5:0]   staging_write_addr;
+  logic [255:0] staging_wdata;
+  logic         writeback_write;
+  logic [5:0]   writeback_write_addr;
+  logic [255:0] writeback_wdata;
 
-  assign staging_read    = fetch_read && (line_source == SOURCE_STAGING);
-  assign skid_to_staging = skid_valid && (skid_kind == SOURCE_STAGING) && !staging_read && !skid_match;
-  assign cdat_to_staging = cdat_pulled && !direct_cdat && !staging_read && !skid_to_staging;
+  assign staging_read   = fetch_read && (line_source == SOURCE_STAGING);
+  assign writeback_read = fetch_read && (line_source == SOURCE_WRITEBACK);
 
-  assign writeback_read    = fetch_read && (line_source == SOURCE_WRITEBACK);
-  assign skid_to_writeback = skid_valid && (skid_kind == SOURCE_WRITEBACK) && !writeback_read;
-  assign cdat_to_writeback = cdat_evict && !writeback_read && !skid_to_writeback;
-
-  assign cdat_to_skid = cdat_take && !direct_cdat && !cdat_to_staging && !cdat_to_writeback;
-  assign skid_leave   = fetch_skid || skid_to_staging || skid_to_writeback;
+  srg_data_return u_return (
+    .clk                  (clk),
+    .rst                  (rst),
+    .ports_open           (ports_open),
+    .cdat_valid           (cdat_valid),
+    .cdat_ready           (cdat_ready),
+    .cdat_kind            (cdat_kind),
+    .cdat_index           (cdat_index),
+    .cdat_beat            (cdat_beat),
+    .cdat_data            (cdat_data),
+    .stage_valid          (stage_valid),
+    .stage_first          (stage_first),
+    .stage_kind           (stage_kind),
+    .stage_index          (stage_index),
+    .stage_beat           (stage_beat),
+    .stage_data           (stage_data),
+    .skid_valid           (skid_valid),
+    .skid_kind            (skid_kind),
+    .skid_index           (skid_index),
+    .skid_beat            (skid_beat),
+    .skid_data            (skid_data),
+    .staging_read         (staging_read),
+    .writeback_read       (writeback_read),
+    .skid_keep            (skid_match),
+    .skid_direct          (fetch_skid),
+    .stage_direct         (direct_stage),
+    .stage_keep           (stage_keep),
+    .staging_write        (staging_write),
+    .staging_write_addr   (staging_write_addr),
+    .staging_wdata        (staging_wdata),
+    .writeback_write      (writeback_write),
+    .writeback_write_addr (writeback_write_addr),
+    .writeback_wdata      (writeback_wdata),
+    .evict_hold           (evict_hold)
+  );
 
   // STAGING MACRO
   logic         staging_ce;
   logic [5:0]   staging_addr;
-  logic [255:0] staging_wdata;
 
-  assign staging_ce    = staging_read || skid_to_staging || cdat_to_staging;
-  assign staging_wdata = skid_to_staging ? skid_data : cdat_data;
-
-  always_comb begin
-    if (staging_read) begin
-      staging_addr = {line_index, line_beat};
-    end else if (skid_to_staging) begin
-      staging_addr = {skid_index, skid_beat};
-    end else begin
-      staging_addr = {cdat_index, cdat_beat};
-    end
-  end
+  assign staging_ce   = staging_read || staging_write;
+  assign staging_addr = staging_read ? {line_index, line_beat} : staging_write_addr;
 
   srg_sram_64x256 u_staging (
     .clk   (clk),
@@ -244,20 +269,9 @@ module srg_dirty_data (
   // WRITE-BACK MACRO
   logic         writeback_ce;
   logic [5:0]   writeback_addr;
-  logic [255:0] writeback_wdata;
 
-  assign writeback_ce    = writeback_read || skid_to_writeback || cdat_to_writeback;
-  assign writeback_wdata = skid_to_writeback ? skid_data : cdat_data;
-
-  always_comb begin
-    if (writeback_read) begin
-      writeback_addr = {line_index, line_beat};
-    end else if (skid_to_writeback) begin
-      writeback_addr = {skid_index, skid_beat};
-    end else begin
-      writeback_addr = {cdat_index, cdat_beat};
-    end
-  end
+  assign writeback_ce   = writeback_read || writeback_write;
+  assign writeback_addr = writeback_read ? {line_index, line_beat} : writeback_write_addr;
 
   srg_sram_64x256 u_writeback (
     .clk   (clk),
@@ -268,75 +282,58 @@ module srg_dirty_data (
     .rdata (writeback_rdata)
   );
 
-  // SKID REGISTER
-  // cdat_ready is low whenever the skid register is full, so a beat that is taken
-  // always finds it empty.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      skid_valid <= 1'b0;
-    end else begin
-      skid_valid <= cdat_to_skid || (skid_valid && !skid_leave);
-    end
-  end
+  // D2H DATA OUTPUT
+  logic         output_load;
+  logic [255:0] output_data;
+  logic [11:0]  output_uqid;
+  logic         output_chunk;
+  logic         output_staging;
+  logic [4:0]   output_slot;
+  logic         slot_free;
+  logic [4:0]   slot_free_index;
 
-  always_ff @(posedge clk) begin
-    if (cdat_to_skid) begin
-      skid_kind  <= cdat_kind;
-      skid_index <= cdat_index;
-      skid_beat  <= cdat_beat;
-      skid_data  <= cdat_data;
-    end
-  end
+  assign output_load = read_load || fetch_skid || direct_stage;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      cdat_ready_q <= 1'b0;
-    end else begin
-      cdat_ready_q <= ports_open && !(cdat_to_skid || (skid_valid && !skid_leave));
-    end
-  end
-
-  assign cdat_ready = cdat_ready_q && !rst;
-
-  // D2H DATA REGISTER
-  logic d2h_load;
-
-  assign d2h_load = read_load || fetch_skid || direct_cdat;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      d2h_valid_q <= 1'b0;
-    end else begin
-      d2h_valid_q <= d2h_load || (d2h_valid_q && !d2h_dat_ready);
-    end
-  end
-
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (read_load) begin
-      d2h_data_q    <= (read_source == SOURCE_WRITEBACK) ? writeback_rdata : staging_rdata;
-      d2h_uqid_q    <= read_uqid;
-      d2h_chunk_q   <= read_beat;
-      d2h_staging_q <= read_source == SOURCE_STAGING;
-      d2h_slot_q    <= read_index;
+      output_data    = (read_source == SOURCE_WRITEBACK) ? writeback_rdata : staging_rdata;
+      output_uqid    = read_uqid;
+      output_chunk   = read_beat;
+      output_staging = read_source == SOURCE_STAGING;
+      output_slot    = read_index;
     end else if (fetch_skid) begin
-      d2h_data_q    <= skid_data;
-      d2h_uqid_q    <= line_uqid;
-      d2h_chunk_q   <= skid_beat;
-      d2h_staging_q <= 1'b1;
-      d2h_slot_q    <= skid_index;
-    end else if (direct_cdat) begin
-      d2h_data_q    <= cdat_data;
-      d2h_uqid_q    <= slot_uqid[cdat_index];
-      d2h_chunk_q   <= cdat_beat;
-      d2h_staging_q <= 1'b1;
-      d2h_slot_q    <= cdat_index;
+      output_data    = skid_data;
+      output_uqid    = line_uqid;
+      output_chunk   = skid_beat;
+      output_staging = 1'b1;
+      output_slot    = skid_index;
+    end else begin
+      output_data    = stage_data;
+      output_uqid    = slot_uqid[stage_index];
+      output_chunk   = stage_beat;
+      output_staging = 1'b1;
+      output_slot    = stage_index;
     end
   end
 
-  assign d2h_dat_valid = d2h_valid_q;
-  assign d2h_dat_uqid  = d2h_uqid_q;
-  assign d2h_dat_chunk = d2h_chunk_q;
-  assign d2h_dat_data  = d2h_data_q;
+  srg_d2h_output u_output (
+    .clk             (clk),
+    .rst             (rst),
+    .load            (output_load),
+    .load_data       (output_data),
+    .load_uqid       (output_uqid),
+    .load_chunk      (output_chunk),
+    .load_staging    (output_staging),
+    .load_slot       (output_slot),
+    .count           (output_count),
+    .d2h_dat_valid   (d2h_dat_valid),
+    .d2h_dat_ready   (d2h_dat_ready),
+    .d2h_dat_uqid    (d2h_dat_uqid),
+    .d2h_dat_chunk   (d2h_dat_chunk),
+    .d2h_dat_data    (d2h_dat_data),
+    .slot_free       (slot_free),
+    .slot_free_index (slot_free_index)
+  );
 
   // ORDER QUEUE
   // One source bit per waiting line. A pulled line and a write-back line that
@@ -399,7 +396,7 @@ module srg_dirty_data (
 
   always_ff @(posedge clk) begin
     if (push_pulled) begin
-      pending_slot[pending_write_ptr] <= cdat_index;
+      pending_slot[pending_write_ptr] <= stage_index;
     end
   end
 
@@ -449,18 +446,11 @@ module srg_dirty_data (
 
   // SLOT TABLE
   // A slot is freed when its chunk 1 leaves on D2H Data.
-  logic       slot_free;
-  logic [4:0] slot_free_index;
-  logic       staging_write;
   logic [4:0] staging_write_slot;
   logic       staging_write_beat;
 
-  assign slot_free       = d2h_valid_q && d2h_dat_ready && d2h_staging_q && d2h_chunk_q;
-  assign slot_free_index = d2h_slot_q;
-
-  assign staging_write      = skid_to_staging || cdat_to_staging;
-  assign staging_write_slot = skid_to_staging ? skid_index : cdat_index;
-  assign staging_write_beat = skid_to_staging ? skid_beat : cdat_beat;
+  assign staging_write_slot = staging_write_addr[5:1];
+  assign staging_write_beat = staging_write_addr[0];
 
   for (genvar slot = 0; slot < 32; slot++) begin : g_slot
     logic        alloc_hit;
@@ -564,15 +554,15 @@ module srg_dirty_data (
       evict_beat_q <= 1'b0;
       rows_read_q  <= 1'b0;
     end else begin
-      evict_beat_q <= skid_to_writeback || cdat_to_writeback;
+      evict_beat_q <= writeback_write;
       rows_read_q  <= writeback_read && line_beat;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (skid_to_writeback || cdat_to_writeback) begin
-      evict_beat_index_q <= skid_to_writeback ? skid_index : cdat_index;
-      evict_beat_num_q   <= skid_to_writeback ? skid_beat : cdat_beat;
+    if (writeback_write) begin
+      evict_beat_index_q <= writeback_write_addr[5:1];
+      evict_beat_num_q   <= writeback_write_addr[0];
     end
     if (writeback_read) begin
       rows_read_index_q <= line_index;
@@ -584,9 +574,5 @@ module srg_dirty_data (
   assign evict_beat_num      = evict_beat_num_q;
   assign wbb_rows_read       = rows_read_q;
   assign wbb_rows_read_index = rows_read_index_q;
-
-  // An eviction beat in the skid register reaches the WBB copy only after it is
-  // written, so WBB changes wait for it.
-  assign evict_held = skid_valid && (skid_kind == SOURCE_WRITEBACK);
 
 endmodule
