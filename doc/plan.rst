@@ -811,11 +811,11 @@ parity      injected errors on every way, tag and state bits, PARITY_EN off
 random      random traffic over all of the above
 =========== ==================================================================
 
-Release 1.1 added six directed cases. A bench has twelve runs at most, so each
-case runs after one of the twelve (``+then=NAME``), from a core reset of the
-block and of the bench's models. Every run checks release 1.1's hold of
-``wbb_ready`` and fails on a WBB transfer inside it (``+evict_hold_check=0``
-only reports it, for runs on release 1.0's RTL):
+Directed cases run after one of the twelve runs (``+then=NAME``), because a
+bench has twelve runs at most. Each starts from a core reset of the block and
+of the bench's models, and fails when it did not reach the state that it is
+written for. Release 1.1 added the six skid cases and release 1.2 the four
+below them. C is the cycle of a beat's handshake on ``cdat_``.
 
 ============ =================================================================
 Case         Content
@@ -825,29 +825,145 @@ skid_race    beat 1 of an eviction waits in the skid register behind eight
              for a dirty line that is then snooped (after dirty)
 skid_clean   as skid_race, with a clean allocate and free of the entry in
              between (after dirty)
-skid_direct  a beat written at once and the free in the next cycle (after
-             conflicts)
+skid_direct  a beat written from the stage in C+1 and the free offered from
+             C+1, which must be taken in C+3 (after conflicts)
 skid_longest 31 taken entries read back to back behind a waiting beat, the
              longest hold (after full)
 skid_reset   a core reset while a beat waits, then the entry allocated again
              and snooped (after resets, seed 1)
 skid_pulled  pulled beats that wait while their staging slots are named
              again (after parity)
+hold_first   beat 1 loses to a line read in the stage and enters the skid
+             register in C+2, the free is offered in C+1, and the entry is
+             allocated again for a dirty line that is snooped across its
+             beats (after opcodes)
+hold_stage   both beats back to back during line reads, so beat 1 waits in
+             the stage behind beat 0, and a one or two cycle stall of D2H
+             Data that lets beat 1 go on to the skid register, with the same
+             free, allocate and snoop (after ordering)
+stage_reset  a core reset with beat 0 in the skid register, beat 1 in the
+             stage and four staging slots busy, then the same entry and slots
+             in use again (after random, seed 5)
+d2h_stall    write-back and pulled lines held behind a stalled link, openings
+             of one cycle, the release, and a stop of the link with a pulled
+             beat of a later line in the skid register (after random, seed 6)
 ============ =================================================================
 
-With ``+eco_rule=1`` every run checks the hold at the ports: no WBB transfer
-is accepted from C+2 to the first cycle with ``cdat_ready`` high again after an
-eviction beat taken in cycle C. Every run also checks that the cache model
-allocates a WBB entry only while it is free.
+The input stage of release 1.2 moves every beat one cycle later, so the
+bench's view of the skid register and of the eviction hold follows the
+interface document's new timing. Every rule that the release 1.1 bench
+checked is kept, in its new form where the stage changes it, and four rules
+are checked for the first time. The bench measures the eviction hold from
+its own view of the stage and the skid register, so a beat that may have
+left the stage unseen, behind a skid beat for the other memory, holds only
+C+1 and C+2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 38 42
+
+   * - Rule
+     - Release 1.1
+     - Release 1.2
+   * - Skid register seen from ``cdat_ready``
+     - A beat waits in the skid register when ``cdat_ready`` is low in C+1.
+     - A beat is in the stage in C+1. It enters the skid register in C+2 when
+       ``cdat_ready`` is high in C+1 and low in C+2, and waits in the stage
+       when ``cdat_ready`` is low in C+1. A fall of ``cdat_ready`` without a
+       beat in the stage fails.
+   * - Eviction hold of ``wbb_ready``
+     - No WBB transfer from C+2 to the first cycle after C with
+       ``cdat_ready`` high, for a beat in the skid register.
+     - No WBB transfer in C+1 and C+2. For a beat in the skid register the
+       hold lasts to the first cycle after C+2 with ``cdat_ready`` high, and
+       for a beat that waits in the stage behind another eviction beat to the
+       cycle after its own write.
+   * - Free after a beat written at once
+     - A free offered in C+1 can be taken in C+1 (counted only).
+     - A free offered from C+1 is taken in C+3 when nothing else holds
+       ``wbb_ready``.
+   * - Longest hold
+     - ``cdat_ready`` low for 62 cycles at most.
+     - The hold ends by C+64, because the hold admits no new line and 62
+       reads at most can go ahead of the beat.
+   * - First cycle after the clear
+     - ``wbb_ready`` and ``cdat_ready`` rise together and take a transfer
+       offered through the clear.
+     - Unchanged.
+   * - Core reset
+     - Readies and valids low within five cycles, readies up 256 to 264
+       cycles after release, a beat in the skid register lost.
+     - Unchanged, and beats in the stage and both output entries are lost
+       too, so no old chunk or beat shows after the clear.
+   * - Handshakes, readies, responses and pulls
+     - Payloads held until taken, readies as the interface document gives
+       them, the response table, the pull and response order, the clean
+       latency, repair pulls and staging slots.
+     - Unchanged.
+   * - D2H Data chunks
+     - Chunk 0 and chunk 1 back to back, with the line's data.
+     - Unchanged.
+   * - Pulled chunk timing
+     - Not checked.
+     - A chunk is valid in C+2 at the earliest.
+   * - D2H Data line order
+     - Not checked.
+     - First come first served. A pulled line counts from C+1 of its beat 0,
+       a write-back line from its decision (known at the ports to within a
+       window), and the pulled line goes first in a tie.
+   * - Output entries
+     - Not checked.
+     - After a long stall a transfer is followed at once by the next chunk,
+       and the release sends a chunk every cycle while lines wait
+       (d2h_stall).
+   * - Skid register while D2H Data stops
+     - Not checked.
+     - A pulled beat of a line at least four chunks back leaves the skid
+       register within eight cycles of a stop, because at most three chunks
+       are read without a transfer (d2h_stall).
+   * - WBB allocate only while free
+     - The bench's cache model is held to it.
+     - Unchanged.
+
+Every run fails on a WBB transfer inside the hold, and
+``+evict_hold_check=0`` only reports it. Two copies of the RTL with a wrong
+hold show what the cases reach (``tests/cases/hold_skid_only.patch`` forms the
+hold from the skid register alone, ``tests/cases/hold_late.patch`` from the
+stage and the skid register without the handshake):
+
+================ ============================== ==============================
+Case             skid register alone            stage and skid register
+================ ============================== ==============================
+skid_direct      fails, free in C+1, 18 rounds  fails, free in C+1, 18 rounds
+hold_first       fails, free in C+2, 8 of 12    passes
+hold_stage       fails, free in the hold, 7     passes
+                 of 12
+================ ============================== ==============================
+
+hold_first cannot fail on the second copy. While line reads hold the
+write-back memory some WBB entry is pinned by row 3, so ``wbb_ready`` rises in
+C+1 only for a request that already waited in C, and the cache may not offer
+the free before beat 1's handshake. From C+2 the stage term holds. With the
+pin rule also removed, the free is taken in C+1 and the case fails. On both
+copies the allocate still waits for the beat's write, so no snoop saw the old
+line's data. The runs' own traffic, before any directed case, also takes WBB
+transfers inside the hold, in eight runs on the first copy and six on the
+second.
 
 The four-state reset simulation, the scan shift simulation through every
 chain, the SLVT share and the utilization check are the project's own
 scripts. The design review table lists the run that covers each finding.
 
 The mutant check catches 27 of the 30 mutants drawn over all modules and 19
-of the 20 in control logic (run signoff-third), and the same on release 1.1's
-patched RTL and testbench (run signoff-1.1). Four survive, and we found no
-port sequence that shows them:
+of the 20 in control logic (run signoff-third), the same on release 1.1's
+patched RTL and testbench (run signoff-1.1), and the same on release 1.2's.
+Release 1.2's draw includes a skid register that never writes a pulled beat
+to its slot. That beat then waits until its line is sent, which only a stop
+of the link shows, so d2h_stall stops D2H Data with a pulled beat of a later
+line in the skid register. Coverage is 100% of lines and 99.4% of branches
+(335 of 337). The two branches left are the last ``else`` of two registers
+behind clock gates that open only for a load or a reset. Four mutants
+survive, and we found no port sequence that shows them:
 
 - a GO-WritePull that sets the PULLED bit of a free WBB entry, and a PRB free
   that leaves the GO bit set: both bits are read only together with the
