@@ -151,6 +151,12 @@ module srg_dirty_data (
                        && (stage_beat == (line_beat || fetch_done));
   assign stage_keep     = stage_pulled && !direct_stage && read_room && (stage_for_line || bypass_start);
 
+  // The skid register's beat for the line waits on the same terms. While D2H Data
+  // is stalled it goes to its slot, so that cdat_ready does not wait on the link.
+  logic skid_keep;
+
+  assign skid_keep = skid_match && read_room;
+
   // CURRENT LINE REGISTER
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -237,7 +243,7 @@ module srg_dirty_data (
     .skid_data            (skid_data),
     .staging_read         (staging_read),
     .writeback_read       (writeback_read),
-    .skid_keep            (skid_match),
+    .skid_keep            (skid_keep),
     .skid_direct          (fetch_skid),
     .stage_direct         (direct_stage),
     .stage_keep           (stage_keep),
