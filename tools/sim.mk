@@ -7,20 +7,12 @@ SIM_SEED    ?= 1
 SIM_FILES   ?= $(wildcard tb/cells/*.sv) $(wildcard tb/macros/*.sv) $(wildcard rtl/*.sv) \
                tb/srg_ref_model.sv tb/otoro_srg_tb.sv
 
-SIM_RUN_workload  = +test=workload +seed=1
-SIM_RUN_opcodes   = +test=opcodes +seed=1
-SIM_RUN_conflicts = +test=conflicts +seed=2
-SIM_RUN_dirty     = +test=dirty +seed=3
-SIM_RUN_ordering  = +test=ordering +seed=4
-SIM_RUN_full      = +test=full +seed=1
-SIM_RUN_ahb       = +test=ahb +seed=1
-SIM_RUN_resets1   = +test=resets +seed=1
-SIM_RUN_resets2   = +test=resets +seed=2
-SIM_RUN_parity    = +test=parity +seed=1
-SIM_RUN_random5   = +test=random +seed=5
-SIM_RUN_random6   = +test=random +seed=6
-
-SIM_RUNS = workload opcodes conflicts dirty ordering full ahb resets1 resets2 parity random5 random6
+# The runs are those of design.json, with the directed cases that ride on them. The
+# simulator has its own random start, so Verilator's options are left out.
+SIM_RUN_COUNT := $(shell python3 -c 'import json; print(len(json.load(open("design.json"))["bench"]["plusargs"]))')
+SIM_RUNS := $(addprefix run,$(shell seq 1 $(SIM_RUN_COUNT)))
+sim_plusargs = $(shell python3 -c 'import json, sys; run = json.load(open("design.json"))["bench"]["plusargs"][int(sys.argv[1]) - 1]; \
+  print(" ".join(word for word in run.split() if not word.startswith("+verilator+")))' $(1))
 
 .PHONY: sim-bench
 sim-bench: $(foreach run,$(SIM_RUNS),$(SIM_BUILD)/$(run).pass)
@@ -28,9 +20,9 @@ sim-bench: $(foreach run,$(SIM_RUNS),$(SIM_BUILD)/$(run).pass)
 $(SIM_BUILD):
 	mkdir -p $@
 
-$(SIM_BUILD)/%.pass: $(SIM_FILES) tb/srg_tests.svh | $(SIM_BUILD)
+$(SIM_BUILD)/%.pass: $(SIM_FILES) $(wildcard tb/*.svh) design.json | $(SIM_BUILD)
 	poppy sim $(SIM_FILES) +incdir+tb --timescale 1ns/1ps --top otoro_srg_tb --seed $(SIM_SEED) \
-	  --threads $(SIM_THREADS) $(SIM_RUN_$*) +period_ns=1.176 > $(SIM_BUILD)/$*.log 2>&1
+	  --threads $(SIM_THREADS) $(call sim_plusargs,$(patsubst run%,%,$*)) +period_ns=1.176 > $(SIM_BUILD)/$*.log 2>&1
 	grep -q '^BENCH PASS' $(SIM_BUILD)/$*.log
 	! grep -q 'BENCH FAIL' $(SIM_BUILD)/$*.log
 	touch $@
