@@ -20,6 +20,32 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
+# EARLY GROUPS
+# The data return input stage and skid register, and the D2H Data output entries, get
+# sub-trees of their own on early taps (below), so the tree builder does not see them.
+set early_registers {}
+foreach {group patterns advance} $early_groups {
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend registers $inst
+        break
+      }
+    }
+  }
+  if {![llength $registers]} {
+    error "no register matches the early group $group ($patterns)"
+  }
+  foreach register $registers {
+    [$register findITerm CLK] disconnect
+  }
+  dict set early_registers $group $registers
+}
+
 # CORE CLOCK SPINE
 # core_clk enters on the west edge. A row of buffers on the pin's height carries it to a
 # root at the middle of the core, so that the spine is common to every register path.
@@ -62,6 +88,235 @@ clock_tree_synthesis \
   -max_skew 25 \
   -apply_ndr none
 report_cts
+
+# TREE TAPS
+# A tap is the lowest net above a leaf of the built tree from which the clock pins
+# that a buffer feeds arrive by their target, measured by the early arrival at the fast
+# corner, where hold is decided. One level of the tree is 15 to 40 ps, so delay buffers
+# between the tap and the buffer then bring the arrival up to the target. A delay
+# buffer is mostly cell delay, which the slow corner scales as it does the tree, while
+# a higher tap far from the loads would add wire, which it does not.
+proc fast_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_min_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc slow_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Mean early arrival at FF of the registers outside the early groups, which the taps
+# are measured against, because the groups' own moves would shift a mean of all
+proc other_mean {} {
+  global early_registers
+  set group_pins {}
+  dict for {group registers} $early_registers {
+    foreach register $registers {
+      dict set group_pins [$register getName] 1
+    }
+  }
+  set pins {}
+  foreach pin [clock_sinks core_clk registers] {
+    if {![dict exists $group_pins [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend pins $pin
+    }
+  }
+  return [fast_arrival $pins]
+}
+
+proc connect_tap {buffer net} {
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  estimate_parasitics -placement
+}
+
+proc choose_tap {buffer net pins target} {
+  global tap_delay_buffer tap_tolerance tap_delay_limit
+  set block [ord::get_db_block]
+  set prefix clock_delay_[$buffer getName]
+
+  # An earlier choice's delay buffers go first.
+  foreach inst [$block getInsts] {
+    if {[string match ${prefix}_* [$inst getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+  }
+
+  while {1} {
+    connect_tap $buffer $net
+    if {[fast_arrival $pins] <= $target + $tap_tolerance} {
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set tap $net
+
+  set master [[ord::get_db] findMaster $tap_delay_buffer]
+  set count 0
+  while {[fast_arrival $pins] < $target - $tap_tolerance && $count < $tap_delay_limit} {
+    set delay [odb::dbInst_create $block $master ${prefix}_$count]
+    $delay setLocation {*}[$buffer getLocation]
+    $delay setPlacementStatus PLACED
+    set delayed [odb::dbNet_create $block ${prefix}_${count}_out]
+    $delayed setSigType CLOCK
+    [$delay findITerm A] connect $net
+    [$delay findITerm Y] connect $delayed
+    connect_tap $buffer $delayed
+    set net $delayed
+    incr count
+  }
+  return [list $tap $count]
+}
+
+# EARLY TAPS
+# Each early group is clocked ahead of the mean register arrival by its advance: the
+# input stage and skid register so that the pins into them need no hold padding, and
+# the output entries by less, because their outputs leave on ports with the same 0 ps
+# minimum delay. Each group gets a sub-tree of its own under one root buffer, so the
+# built tree sees one load more, and its tap is the net above the tree leaf nearest the
+# group that brings its mean arrival nearest the targets. The taps are chosen again once
+# the macro buffers load the tree.
+estimate_parasitics -placement
+
+# Nets below the given roots, which belong to the early groups' own sub-trees
+proc subtree_nets {roots} {
+  set nets {}
+  foreach root $roots {
+    set pending [list [[$root findITerm Y] getNet]]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      dict set nets [$net getName] 1
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {[$load isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+          lappend pending [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc nearest_tree_leaf {x y excluded} {
+  set nearest ""
+  set best 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [dict exists $excluded [$net getName]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+        lassign [[$driver getInst] getLocation] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+          set nearest [$driver getInst]
+          set best $distance
+        }
+        break
+      }
+    }
+  }
+  return $nearest
+}
+
+set early_roots {}
+set early_root_list {}
+foreach {group patterns advance} $early_groups {
+  set registers [dict get $early_registers $group]
+  set x 0
+  set y 0
+  foreach register $registers {
+    lassign [$register getLocation] rx ry
+    incr x $rx
+    incr y $ry
+  }
+  set x [expr {$x / [llength $registers]}]
+  set y [expr {$y / [llength $registers]}]
+  set root [odb::dbInst_create $block [$db findMaster $early_root_buffer] clock_${group}_root]
+  $root setLocation $x $y
+  $root setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clock_${group}_root_out]
+  $net setSigType CLOCK
+  [$root findITerm Y] connect $net
+  foreach register $registers {
+    [$register findITerm CLK] connect $net
+  }
+  lappend early_root_list $root
+  [$root findITerm A] connect [[[nearest_tree_leaf $x $y [subtree_nets $early_root_list]] findITerm A] getNet]
+
+  # The builder replaces the buffers it finds, so the root is kept as the spine is.
+  set_dont_touch [get_cells [$root getName]]
+  clock_tree_synthesis -clk_nets [$net getName] \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -max_slew 35 \
+    -max_skew 25 \
+    -apply_ndr none
+  unset_dont_touch [get_cells [$root getName]]
+  dict set early_roots $group [list $root $advance]
+}
+
+proc choose_early_taps {} {
+  global early_roots early_root_list early_registers
+  set register_mean [other_mean]
+  dict for {group entry} $early_roots {
+    lassign $entry root advance
+    set pins {}
+    foreach register [dict get $early_registers $group] {
+      lappend pins [get_pins [$register getName]/CLK]
+    }
+    set fast_target [expr {$register_mean - $advance}]
+    lassign [$root getLocation] x y
+    set start [[[nearest_tree_leaf $x $y [subtree_nets $early_root_list]] findITerm A] getNet]
+    lassign [choose_tap $root $start $pins $fast_target] tap delays
+    puts [format "Early group %s: %d registers on tap %s with %d delay buffers, at FF %.1f ps for %.1f ps, at SS %.1f ps" \
+      $group [llength $pins] [$tap getName] $delays [fast_arrival $pins] $fast_target [slow_arrival $pins]]
+  }
+}
+choose_early_taps
+
+# Buffers below the roots are the groups', and no macro takes them for a leaf.
+set return_buffers {}
+dict for {group entry} $early_roots {
+  set root [lindex $entry 0]
+  dict set return_buffers [$root getName] 1
+  set pending [list [[$root findITerm Y] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending below]
+    foreach load [$below getITerms] {
+      set inst [$load getInst]
+      if {[$load isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        dict set return_buffers [$inst getName] 1
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+}
+
+proc choose_macro_tap {macro buffer start advance} {
+  set pin [get_pins [$macro getName]/clk]
+  set target [expr {[other_mean] - $advance}]
+  lassign [choose_tap $buffer $start [list $pin] $target] tap delays
+  puts [format "Macro %s on tap %s with %d delay buffers, at FF %.1f ps for %.1f ps, at SS %.1f ps" \
+    [$macro getName] [$tap getName] $delays [fast_arrival [list $pin]] $target [slow_arrival [list $pin]]]
+}
+set macro_taps {}
 
 # MEMORY CLOCK BUFFERS
 # Each macro gets a separate buffer beside a leaf buffer of its original clock branch,
@@ -120,6 +375,9 @@ foreach entry $macro_clocks {
   set best 0
   set best_score 0
   foreach leaf [dict get $leaf_buffers $clock_net] {
+    if {[dict exists $return_buffers [$leaf getName]]} {
+      continue
+    }
     lassign [$leaf getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance > $reach} {
@@ -135,24 +393,51 @@ foreach entry $macro_clocks {
       set best_score $score
     }
   }
+  # The group's own leaves may have taken every leaf near a data macro, so the
+  # nearest leaf of the tree then serves.
   if {$chosen eq ""} {
-    error "no leaf buffer below [$clock_net getName] within reach of macro [$macro getName]"
+    foreach leaf [dict get $leaf_buffers $clock_net] {
+      if {[dict exists $return_buffers [$leaf getName]]} {
+        continue
+      }
+      lassign [$leaf getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$chosen eq "" || $distance < $best_distance} {
+        set chosen $leaf
+        set best_distance $distance
+        set best [expr {abs([get_property [get_pins [$leaf getName]/Y] arrival_max_rise] - $target)}]
+      }
+    }
+  }
+  if {$chosen eq ""} {
+    error "no leaf buffer below [$clock_net getName] for macro [$macro getName]"
   }
 
-  # The pins sit near the top of the macro row, so the buffer goes just above it.
+  # The pins sit near the top of the macro row, so the buffer goes just above it, on
+  # the tap that clocks the macro its advance ahead of the mean.
+  set advance [dict get $macro_tap_advance [[$macro getMaster] getName]]
   set buffer [odb::dbInst_create $block $macro_buffer_master clock_macro_$index]
   set buffer_y [expr {[[$macro getBBox] yMax] + [dbu $macro_halo_y]}]
   $buffer setLocation [expr {$pin_x - [$macro_buffer_master getWidth] / 2}] $buffer_y
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block clock_macro_${index}_out]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$chosen findITerm A] getNet]
   dict incr macro_parents [[[$chosen findITerm A] getNet] getName]
   [$buffer findITerm Y] connect $net
   [$macro findITerm clk] connect $net
-  puts [format "Macro %s beside leaf %s, clocked %.1f ps from the mean" [$macro getName] [$chosen getName] $best]
+
+  lappend macro_taps [list $macro $buffer [[$chosen findITerm A] getNet] $advance]
+  choose_macro_tap $macro $buffer [[$chosen findITerm A] getNet] $advance
   incr index
 }
+
+# SECOND LOOK AT THE TAPS
+# Every tap loads the tree, so each is chosen again against the final tree, the
+# macros first and the early groups, whose advance matters most, last.
+foreach entry $macro_taps {
+  choose_macro_tap {*}$entry
+}
+choose_early_taps
 
 # PORT NETS
 # The port nets stay as placement left them, because timing repair may hang logic

@@ -172,3 +172,41 @@ check-abstract-bad: $(HANDOFF_DIR)/$(TOP).lef $(ROUTED_DEF)
 	python3 tests/cases/lef_pin_moved.py --lef $(HANDOFF_DIR)/$(TOP).lef --pin h2d_req_valid --dx 0.128 \
 	  --output $(CHECKS_DIR)/abstract-bad/$(TOP).lef
 	$(ABSTRACT_CHECK) --lef $(CHECKS_DIR)/abstract-bad/$(TOP).lef
+
+# CLOCK TREE REPORTS
+# On the database after the tree and hold repair: no input port may reach a memory
+# pin without a register, the hold buffers by class, the worst paths of the functional
+# mode and the arrival of each early group and macro. HOLD_MAX_RETURN_SRAM and
+# HOLD_MAX_TOTAL, when set, bound the hold buffers.
+TREE_DATABASE ?= $(BACKEND_DIR)/7_cts.odb
+TREE_REPORTS ?= $(BACKEND_DIR)/reports
+TREE_ENV = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) SDC=$(SDC) LAYOUT_DIR=$(LAYOUT_DIR) BACKEND_DIR=$(BACKEND_DIR) \
+  LAYOUT_HOOKS=$(LAYOUT_HOOKS) PROJECT_DIR=$(CURDIR)
+HOLD_MAX_RETURN_SRAM ?=
+HOLD_MAX_TOTAL ?=
+
+.PHONY: tree-report check-port-paths check-port-paths-bad hold-classes
+tree-report: check-port-paths hold-classes
+	$(TREE_ENV) TREE_DATABASE=$(TREE_DATABASE) TREE_REPORTS=$(TREE_REPORTS) $(LAYOUT_TOOL) flow/report_tree.tcl \
+	  > $(TREE_REPORTS)/tree_report.log 2>&1 || { tail -20 $(TREE_REPORTS)/tree_report.log; exit 1; }
+	cat $(TREE_REPORTS)/tree_taps.rpt $(TREE_REPORTS)/tree_worst.rpt
+
+check-port-paths:
+	mkdir -p $(BUILD)/checks
+	$(TREE_ENV) PORT_DATABASE=$(TREE_DATABASE) $(LAYOUT_TOOL) scripts/check_port_paths.tcl \
+	  > $(BUILD)/checks/port_paths.log 2>&1 || { tail -1 $(BUILD)/checks/port_paths.log; exit 1; }
+	tail -1 $(BUILD)/checks/port_paths.log
+
+check-port-paths-bad:
+	mkdir -p $(BUILD)/checks
+	$(TREE_ENV) PORT_DATABASE=$(TREE_DATABASE) PORT_BAD_DATABASE=$(BUILD)/checks/port_path_bad.odb \
+	  $(LAYOUT_TOOL) tests/cases/port_path_to_memory.tcl > $(BUILD)/checks/port_path_bad.log 2>&1
+	! $(MAKE) --no-print-directory check-port-paths TREE_DATABASE=$(BUILD)/checks/port_path_bad.odb
+
+hold-classes:
+	mkdir -p $(TREE_REPORTS)
+	$(TREE_ENV) HOLD_DATABASE=$(TREE_DATABASE) HOLD_CSV=$(TREE_REPORTS)/hold_classes.csv \
+	  HOLD_DETAIL=$(TREE_REPORTS)/hold_buffers.csv HOLD_MAX_RETURN_SRAM=$(HOLD_MAX_RETURN_SRAM) HOLD_MAX_TOTAL=$(HOLD_MAX_TOTAL) \
+	  $(LAYOUT_TOOL) scripts/hold_classes.tcl > $(TREE_REPORTS)/hold_classes.log 2>&1 \
+	  || { sed -n '/^class/,$$p' $(TREE_REPORTS)/hold_classes.log; exit 1; }
+	sed -n '/^class/,$$p' $(TREE_REPORTS)/hold_classes.log
