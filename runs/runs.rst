@@ -171,3 +171,23 @@ figures of the last recorded sign-off run.
      - 0
      - 42,365 cells
      - 27,349
+   * - `model-1.2 <model-1.2.rst>`_
+     - 0764465
+     - write-back model with the input stage (release 1.2 rule passes, three wrong holds fail)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `trial-1.2 <trial-1.2.rst>`_
+     - 555ec6b
+     - clock tree and hold repair (placement parasitics), 1,849 hold buffers
+     - +9.2
+     - not read
+     - +6.8
+     - not run
+     - not run
+     - 43,145 cells
+     - 27,349

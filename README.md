@@ -20,15 +20,17 @@ that places the block are in [doc/integration.rst](doc/integration.rst), and
 every run that decided something is in [runs/](runs/runs.rst).
 
 **Status: release 1.2 in progress, not signed off at the head of main.**
-Main holds release 1.1's fix in `rtl/` and `tb/` and the work towards
-release 1.2. The figures below are those of release 1.1 (commit 78f2dcd, run
-signoff-1.1). Release 1.1 is release 1.0's routed layout with one functional
-ECO: release 1.0 let a WBB free and a new allocate of an entry through while
-beat 1 of the entry's old line waited in the skid register, so a later snoop
-could send the old line's second chunk (design review ECO-1, run eco-race),
-and release 1.1 holds `wbb_ready` low while an eviction beat waits in the
-skid register (run eco-1.1). The four flow tools and their notes are in
-[tools/](tools/README.rst).
+Release 1.2 registers the data return port in an input stage and gives D2H
+Data a second output entry, so that no port path ends at a memory and the data
+return group and the memories can be clocked ahead of the other registers
+(plan, Data return stage). Its specification, write-back model, RTL and
+testbench have landed, and a trial through the clock tree and hold repair
+shows no port path into a memory, no setup path from `cdat_beat` among the
+worst, and 1,849 hold buffers at that stage against release 1.0's 3,801 (run
+trial-1.2). The layout, the clock schedule and the sign-off of release 1.2
+are the next step. The figures below are release 1.1's (commit 78f2dcd, run
+signoff-1.1); release 1.0's are in run signoff-fifth (commit 1e8c552). The
+four flow tools and their notes are in [tools/](tools/README.rst).
 
 ## Releases
 
@@ -47,14 +49,18 @@ Views).
 
 Open and known:
 
-- setup at SS is +8.8 ps, on port budget paths from `cdat_beat`, and hold at
-  FF +5.9 ps (run signoff-1.1);
+- release 1.2 is not laid out past the trial: the repair round after routing
+  added 1,011 hold buffers to release 1.0, and the trial's data return group
+  is squeezed between the `cdat_` inputs, which want it about 17 ps ahead at
+  FF, and the `d2h_dat_` outputs, which allow at most about 23 ps (run
+  trial-1.2);
+- release 1.1's setup at SS is +8.8 ps, on port budget paths from
+  `cdat_beat`, and its hold at FF +5.9 ps (run signoff-1.1);
 - four mutants survive inside the bars, each with the reason no port
   sequence shows it (plan, Verification);
-- the safety of the cycle after an eviction beat's handshake rests on the
-  cache's new obligation, and that of the handshake cycle on a write-back
-  read happening only while a row 3 pin holds; no test checks the second at
-  the ports (design review F-2);
+- when an eviction beat waits in the input stage behind the skid register's
+  beat, the end of its hold is not visible at the ports, and the testbench
+  checks only its first two cycles there (design review G-2);
 - the data memories must keep their output on a write, which the kit's views
   do not state (design review E-5; no directed case yet);
 - the equivalence job takes the reference's x constants as don't-care, for
@@ -112,7 +118,8 @@ Python 3 and the ASAP7 platform under `$FLOW_HOME`. All tool commands live in
 | `make ci` | the test command: lock, design, testbench, mutant and coverage checks, the flow through detailed placement with its gates, equivalence of the placed netlist, early sign-off, floorplan, scan, reset, SLVT and utilization checks |
 | `make` | synthesis, layout to GDS, the equivalence proof of the routed netlist and the hand-off views (routed database and DEF, GDS, LEF, Liberty for SS, TT and FF with their SDC, standalone SDC for func and shift, netlist, SPEF, scan chains, clock layer report) in `build/handoff/`, listed in the integration notes |
 | `make bench` | the twelve testbench runs with the directed cases that ride on them, two-state; `make bench-four-state` runs them from an unknown start |
-| `make model` | the three Murphi protocol models (outside CI, needs rumur); `make model-race` checks that the write-back model finds the race with release 1.0's rule |
+| `make tree-report` | on the database after the clock tree and hold repair: the port path check, the hold buffers by class, the worst functional paths and each group's clock arrival (`make check-port-paths-bad` shows the port path check failing) |
+| `make model` | the three Murphi protocol models (outside CI, needs rumur); `make model-races` checks that the write-back model finds the stale row with release 1.0's hold, a hold from the skid register alone and one without the pin term |
 | `make signoff` | everything, the project's own checks, then the whole sign-off |
 
 The test command is `make ci`.
