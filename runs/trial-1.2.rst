@@ -115,6 +115,28 @@ the total target. Of the 465 data return buffers, 216 are on the stage's data
 inputs and 123 on the ``d2h_dat_`` outputs: both ends of the group want a
 different advance (below).
 
+``make`` on the same commit then routed the block and ran the repair round
+after routing, to GDS and the hand-off views, with the routed netlist proved
+equal to the RTL. That database is not signed off, and its figures only show
+how far the trial is from step 2's targets:
+
+============ ============================
+Class        After routing and repair
+============ ============================
+data return  567
+SRAM inputs  0
+other ports  1,744
+scan         251
+other        243
+total        2,805
+============ ============================
+
+Data return and SRAM inputs stay under 600, but the total is 605 over 2,200:
+the repair round added 713 buffers on paths from other input ports (1,031 to
+1,744), against 163 in release 1.0. The flow's own report after the round
+reads +16.7 ps of setup and +2.8 ps of hold in the core clock. Why the port
+paths grew is not yet read from the paths.
+
 Taps that were tried
 --------------------
 
