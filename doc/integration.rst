@@ -89,6 +89,31 @@ scan chains        none, the ECO adds no register
 SPEF and SDC       the new nets; the constraints are unchanged
 ================== ==========================================================
 
+Release 1.2, in progress
+------------------------
+
+Release 1.2 is not released. What the NIC top will see change at the ports,
+from the interface document as it stands:
+
+================== ==========================================================
+View               Change from release 1.1
+================== ==========================================================
+``cdat_``          every beat is registered in an input stage, so a beat that
+                   waits enters the skid register two cycles after its
+                   handshake and ``cdat_ready`` falls a cycle later than
+                   before; ``cdat_ready`` still means that the skid register
+                   is empty
+``wbb_ready``      an eviction beat holds it low from the cycle after its
+                   handshake up to the cycle after its write, 64 cycles at
+                   most; the cache may post a WBB free in the cycle of the
+                   entry's second beat
+``d2h_dat_``       a pulled beat is sent two cycles after its handshake at the
+                   earliest, one cycle later than before; lines keep their
+                   order, one chunk a cycle while lines wait
+LEF                to be held to the released abstract in ``handoff/``
+scan chains        longer, with 541 more registers
+================== ==========================================================
+
 Timing models
 -------------
 

@@ -31,9 +31,9 @@ D2H Resp from an output register on the north edge.
 Dirty data has two sources. A line that a snoop takes from a write-back
 buffer entry is read from the write-back data macro, where the cache wrote it
 as two eviction beats. A line held in the cache arrays is pulled, comes back
-on the 256-bit data return port and goes straight to the D2H Data register,
-or into a staging slot when that register is busy. Both leave on D2H Data in
-two chunks.
+on the 256-bit data return port, is registered in an input stage and goes on
+to the D2H Data output, or into a staging slot when the output is busy. Both
+leave on D2H Data in two chunks.
 
 The cache keeps the block's copies current. It posts every fill, eviction,
 state change and repair of its tags on the update port, and every allocate
@@ -271,8 +271,9 @@ macros ask for 50 ps of hold, so hold repair put two or three buffers on each
 of the 512 write data pins and one or two on each register input that the port
 reached. The project's hold class script (run trial-1.2) counts 3,036 of the
 4,812 hold buffers of the release database on paths from ``cdat_`` or from the
-skid and D2H Data registers, and 289 more on other paths into the memories. ``cdat_beat`` also fanned out into the
-dirty data registers, the block's worst setup path (+8.5 ps at SS), and
+skid and D2H Data registers, and 289 more on other paths into the memories.
+``cdat_beat`` also fanned out into the dirty data registers, the block's
+worst setup path (+8.5 ps at SS), and
 ``d2h_dat_ready`` reached ``ce``, ``we``, ``addr`` and the write data select
 of both data macros, so they could not be clocked ahead of the registers.
 Release 1.2 changes the RTL for these reasons after the freeze.
