@@ -43,6 +43,24 @@ proc open_stage {checkpoint} {
   set_wire_parasitics
 }
 
+# Reads the database that an environment variable names, for the project's reports.
+# A missing name, file or design stops the report.
+proc open_report_database {variable} {
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+    error "$variable is not set"
+  }
+  if {![file exists $::env($variable)]} {
+    error "missing $::env($variable)"
+  }
+  read_cell_libraries
+  read_db $::env($variable)
+  set block [ord::get_db_block]
+  if {$block eq "NULL"} {
+    error "no design in $::env($variable)"
+  }
+  return $block
+}
+
 proc microns {dbu} {
   return [ord::dbu_to_microns $dbu]
 }

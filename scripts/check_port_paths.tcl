@@ -1,19 +1,6 @@
 source [file join [file dirname [info script]] .. flow platform.tcl]
 
-foreach name {PORT_DATABASE} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "$name is not set"
-  }
-}
-if {![file exists $::env(PORT_DATABASE)]} {
-  error "missing $::env(PORT_DATABASE)"
-}
-read_cell_libraries
-read_db $::env(PORT_DATABASE)
-set block [ord::get_db_block]
-if {$block eq "NULL"} {
-  error "no design in $::env(PORT_DATABASE)"
-}
+set block [open_report_database PORT_DATABASE]
 
 # FAN-OUT OF THE INPUT PORTS
 # Each input port's cone is followed through combinational cells. It stops at register

@@ -8,20 +8,10 @@ if {![info exists ::env(HOLD_RETURN_GROUP)] || $::env(HOLD_RETURN_GROUP) eq ""} 
   }
   set ::env(HOLD_RETURN_GROUP) $patterns
 }
-foreach name {HOLD_DATABASE HOLD_RETURN_GROUP HOLD_CSV} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    error "$name is not set"
-  }
+if {![info exists ::env(HOLD_CSV)] || $::env(HOLD_CSV) eq ""} {
+  error "HOLD_CSV is not set"
 }
-if {![file exists $::env(HOLD_DATABASE)]} {
-  error "missing $::env(HOLD_DATABASE)"
-}
-read_cell_libraries
-read_db $::env(HOLD_DATABASE)
-set block [ord::get_db_block]
-if {$block eq "NULL"} {
-  error "no design in $::env(HOLD_DATABASE)"
-}
+set block [open_report_database HOLD_DATABASE]
 
 # DATA RETURN GROUP
 # A pattern that matches no register is taken for a misspelt one.
