@@ -57,14 +57,14 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=opcodes +seed=1 +then=hold_first",
+      "+test=opcodes +seed=1 +then=hold_first,hold_handshake",
       "+test=conflicts +seed=2 +then=skid_direct",
       "+test=dirty +seed=3 +then=skid_race,skid_clean",
       "+test=ordering +seed=4 +then=hold_stage",
       "+test=full +seed=1 +then=skid_longest",
       "+test=ahb +seed=1",
       "+test=resets +seed=1 +then=skid_reset",
-      "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=resets +seed=2 +then=pulled_behind_writeback +verilator+rand+reset+2 +verilator+seed+7",
       "+test=parity +seed=1 +then=skid_pulled",
       "+test=random +seed=5 +then=stage_reset",
       "+test=random +seed=6 +then=d2h_stall"

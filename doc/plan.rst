@@ -815,45 +815,61 @@ random      random traffic over all of the above
 Directed cases run after one of the twelve runs (``+then=NAME``), because a
 bench has twelve runs at most. Each starts from a core reset of the block and
 of the bench's models, and fails when it did not reach the state that it is
-written for. Release 1.1 added the six skid cases and release 1.2 the four
+written for. Release 1.1 added the six skid cases and release 1.2 the six
 below them. C is the cycle of a beat's handshake on ``cdat_``.
 
-============ =================================================================
-Case         Content
-============ =================================================================
-skid_race    beat 1 of an eviction waits in the skid register behind eight
-             row 3 lines while the cache frees and allocates its entry again
-             for a dirty line that is then snooped (after dirty)
-skid_clean   as skid_race, with a clean allocate and free of the entry in
-             between (after dirty)
-skid_direct  a beat written from the stage in C+1 and the free offered from
-             C+1, which must be taken in C+3 (after conflicts)
-skid_longest 31 taken entries read back to back behind a waiting beat, the
-             longest hold (after full)
-skid_reset   a core reset while a beat waits, then the entry allocated again
-             and snooped (after resets, seed 1)
-skid_pulled  pulled beats that wait while their staging slots are named
-             again (after parity)
-hold_first   beat 1 loses to a line read in the stage and enters the skid
-             register in C+2, the free is offered in C+1, and the entry is
-             allocated again for a dirty line that is snooped across its
-             beats (after opcodes)
-hold_stage   both beats back to back during line reads, so beat 1 waits in
-             the stage behind beat 0, and a one or two cycle stall of D2H
-             Data that lets beat 1 go on to the skid register, with the same
-             free, allocate and snoop (after ordering)
-stage_reset  a core reset with beat 0 in the skid register, beat 1 in the
-             stage and four staging slots busy, then the same entry and slots
-             in use again (after random, seed 5)
-d2h_stall    write-back and pulled lines held behind a stalled link, openings
-             of one cycle, the release, and a stop of the link with a pulled
-             beat of a later line in the skid register (after random, seed 6)
-============ =================================================================
+======================= ======================================================
+Case                    Content
+======================= ======================================================
+skid_race               beat 1 of an eviction waits in the skid register
+                        behind eight row 3 lines while the cache frees and
+                        allocates its entry again for a dirty line that is
+                        then snooped (after dirty)
+skid_clean              as skid_race, with a clean allocate and free of the
+                        entry in between (after dirty)
+skid_direct             a beat written from the stage in C+1 and the free
+                        offered from C+1, which must be taken in C+3 (after
+                        conflicts)
+skid_longest            31 taken entries read back to back behind a waiting
+                        beat, the longest hold (after full)
+skid_reset              a core reset while a beat waits, then the entry
+                        allocated again and snooped (after resets, seed 1)
+skid_pulled             pulled beats that wait while their staging slots are
+                        named again (after parity)
+hold_first              beat 1 loses to a line read in the stage and enters
+                        the skid register in C+2, the free is offered in C+1,
+                        and the entry is allocated again for a dirty line that
+                        is snooped across its beats (after opcodes)
+hold_stage              both beats back to back during line reads, so beat 1
+                        waits in the stage behind beat 0, and a one or two
+                        cycle stall of D2H Data that lets beat 1 go on to the
+                        skid register, with the same free, allocate and snoop
+                        (after ordering)
+stage_reset             a core reset with beat 0 in the skid register, beat 1
+                        in the stage and four staging slots busy, then the
+                        same entry and slots in use again (after random,
+                        seed 5)
+d2h_stall               write-back and pulled lines held behind a stalled
+                        link, openings of one cycle, the release, and a stop
+                        of the link with a pulled beat of a later line in the
+                        skid register (after random, seed 6)
+hold_handshake          the free posted with beat 1 and taken in C, the
+                        allocate of a new dirty line offered from C+1, its
+                        beats and a row 3 snoop with the data checked, in
+                        eight rounds with beat 1 written at once and four in
+                        which it loses to line reads (after opcodes)
+pulled_behind_writeback one to five write-back lines and then two pulled lines
+                        with ``d2h_dat_ready`` high, the pulled beats offered
+                        one to four cycles after the pull, so that in some
+                        rounds beat 0 reaches the stage while the last
+                        write-back chunk waits at the memory output (after
+                        resets, seed 2)
+======================= ======================================================
 
 The input stage of release 1.2 moves every beat one cycle later, so the
 bench's view of the skid register and of the eviction hold follows the
 interface document's new timing. Every rule that the release 1.1 bench
-checked is kept, in its new form where the stage changes it, and four rules
+checked is kept, in its new form where the stage changes it, and six rules
 are checked for the first time. The bench measures the eviction hold from
 its own view of the stage and the skid register, so a beat that may have
 left the stage unseen, behind a skid beat for the other memory, holds only
@@ -881,8 +897,9 @@ C+1 and C+2.
        cycle after its own write.
    * - Free after a beat written at once
      - A free offered in C+1 can be taken in C+1 (counted only).
-     - A free offered from C+1 is taken in C+3 when nothing else holds
-       ``wbb_ready``.
+     - A free offered with beat 1 is taken in C when nothing else holds
+       ``wbb_ready``, and an allocate offered from C+1 is then taken in C+3.
+       A free offered from C+1 is taken in C+3.
    * - Longest hold
      - ``cdat_ready`` low for 62 cycles at most.
      - The hold ends by C+64, because the hold admits no new line and 62
@@ -922,9 +939,28 @@ C+1 and C+2.
      - A pulled beat of a line at least four chunks back leaves the skid
        register within eight cycles of a stop, because at most three chunks
        are read without a transfer (d2h_stall).
+   * - Pulled line behind a write-back line
+     - Not checked.
+     - With ``d2h_dat_ready`` high, a pulled line whose beat 0 is taken two
+       cycles before the write-back line's chunk 1 leaves follows it with no
+       idle cycle, each chunk counting from two cycles after its beat
+       (pulled_behind_writeback).
+   * - Pulled beat ahead of its line
+     - Not checked.
+     - A beat of a pulled line with only write-back lines ahead of it enters
+       the skid register no earlier than the cycle before the last of their
+       chunks leaves. No staging read can take its memory before then, and
+       only the line being sent keeps its beats (pulled_behind_writeback).
    * - WBB allocate only while free
      - The bench's cache model is held to it.
      - Unchanged.
+   * - WBB free of a dirty entry
+     - The bench's cache model posts it in a cycle after beat 1's
+       handshake.
+     - In about half of its dirty write-backs the cache model sends the GO
+       first, leaves zero to four idle cycles between the beats and posts
+       the free with beat 1. The bench fails a free offered before beat 1
+       is taken.
 
 Every run fails on a WBB transfer inside the hold, and
 ``+evict_hold_check=0`` only reports it. Two copies of the RTL with a wrong
@@ -932,14 +968,18 @@ hold show what the cases reach (``tests/cases/hold_skid_only.patch`` forms the
 hold from the skid register alone, ``tests/cases/hold_late.patch`` from the
 stage and the skid register without the handshake):
 
-================ ============================== ==============================
-Case             skid register alone            stage and skid register
-================ ============================== ==============================
-skid_direct      fails, free in C+1, 18 rounds  fails, free in C+1, 18 rounds
-hold_first       fails, free in C+2, 8 of 12    passes
-hold_stage       fails, free in the hold, 7     passes
-                 of 12
-================ ============================== ==============================
+======================= ============================== ==============================
+Case                    skid register alone            stage and skid register
+======================= ============================== ==============================
+skid_direct             fails, free in C+1, 18 rounds  fails, free in C+1, 18 rounds
+hold_first              fails, free in C+2, 8 of 12    passes
+hold_stage              fails, free in the hold, 7     passes
+                        of 12
+hold_handshake          fails, allocate in C+1, data   fails, allocate in C+1, data
+                        wrong in 8 of 12               wrong in 8 of 12
+pulled_behind_writeback fails in its set-up, an        passes
+                        allocate in the hold
+======================= ============================== ==============================
 
 hold_first cannot fail on the second copy. While line reads hold the
 write-back memory some WBB entry is pinned by row 3, so ``wbb_ready`` rises in
@@ -947,29 +987,85 @@ C+1 only for a request that already waited in C, and the cache may not offer
 the free before beat 1's handshake. From C+2 the stage term holds. With the
 pin rule also removed, the free is taken in C+1 and the case fails. On both
 copies the allocate still waits for the beat's write, so no snoop saw the old
-line's data. The runs' own traffic, before any directed case, also takes WBB
-transfers inside the hold, in eight runs on the first copy and six on the
-second.
+line's data.
+
+hold_handshake shows the stale row itself. In its eight rounds with beat 1
+written at once, both copies take the free in C and the allocate in C+1, while
+beat 1 is in the stage. The bench fails that allocate first, inside the hold
+of beat 1 (run alone, ``WBB allocate of entry 16 taken in core cycle 297,
+inside the hold of eviction beat 1 of entry 16 taken in cycle 296``). The
+beat's report reaches the WBB copy with the allocate, so the new line has
+beat 1 from the start, and the row 3 snoop decided after its beat 0 fails the
+response table and the data check (``D2H Data chunk 1 of line 020056b8b5
+(UQID 0) taken in core cycle 311 is wrong: it holds the previous line of its
+WBB entry``). The RTL refuses the allocate in C+1 and C+2 and takes it in
+C+3. The free cannot be taken in C in the four rounds with line reads. The
+read that beats beat 1 in C+1 belongs to a row 3 line whose entry was pinned
+in C-1, so ``wbb_ready`` in C rises only for a request that waited in C-1,
+and the cache may not offer the free before C. The RTL takes the free when
+the hold ends, and both copies take it in C+1 or C+2, inside the hold, with
+the data right. The case fails when fewer than six rounds take the free in C
+(figure ``hold_handshake_rounds``, 8).
+
+The runs' own traffic, before any directed case, also takes WBB transfers
+inside the hold, in ten runs on the first copy and nine on the second. Most
+of them are frees posted with beat 1 and taken inside the hold of their own
+entry's beat 0 or beat 1.
+
+A third copy, ``tests/cases/keep_removed.patch``, sets ``stage_keep`` to 0, so
+a pulled beat that the line being sent needs always goes to its staging slot.
+pulled_behind_writeback fails on it with 12 idle cycles in its eight rounds
+with beat 0 two cycles ahead of the last write-back chunk (figure
+``pulled_behind_writeback_idle``, 0 on the RTL), and every other run passes.
+d2h_stall passes too, because after a stall the beats are already in their
+slots.
+
+pulled_behind_writeback also counts the idle cycles of every round while a
+line waits, and does not fail on them (figure
+``pulled_behind_writeback_other_idle``, 22 on the RTL). The interface document
+says that the output sends one chunk every cycle while lines wait, and the RTL
+misses this in two cases:
+
+- Beat 0 of a pulled line reaches the stage in the cycle in which the
+  write-back line ahead fetches its last chunk, one cycle earlier than in the
+  case above. The pulled line is not yet the line being sent, so the beat goes
+  to its slot and is read back, and D2H Data is idle for a cycle.
+- Beat 1 of the line being sent reaches the stage while beat 0 waits in the
+  skid register behind a read. The keep rule takes only the beat that the line
+  needs after the fetch of that cycle, so beat 1 goes to its slot and the two
+  chunks leave a cycle apart.
+
+Both stay open until the keep rule or the interface document changes.
 
 The four-state reset simulation, the scan shift simulation through every
 chain, the SLVT share and the utilization check are the project's own
 scripts. The design review table lists the run that covers each finding.
 
 The mutant check catches 27 of the 30 mutants drawn over all modules and 19
-of the 20 in control logic (run signoff-third), the same on release 1.1's
-patched RTL and testbench (run signoff-1.1), and the same on release 1.2's.
-Release 1.2's draw includes a skid register that never writes a pulled beat
-to its slot. That beat then waits until its line is sent, which only a stop
-of the link shows, so d2h_stall stops D2H Data with a pulled beat of a later
-line in the skid register. Coverage is 100% of lines and 99.4% of branches
-(335 of 337). The two branches left are the last ``else`` of two registers
-behind clock gates that open only for a load or a reset. Four mutants
-survive, and we found no port sequence that shows them:
+of the 20 in control logic (run signoff-third), and the same on release 1.1's
+patched RTL and testbench (run signoff-1.1). On release 1.2's RTL it catches
+28 of 30 and 19 of 20. Release 1.2's draw includes a skid register that never
+writes a pulled beat to its slot. That beat then waits until its line is sent,
+which only a stop of the link shows, so d2h_stall stops D2H Data with a pulled
+beat of a later line in the skid register. The draw also holds a keep rule
+that ignores the source of the line being sent, which keeps a pulled beat in
+the skid register while a write-back line of the same index fetches the same
+beat. D2H Data loses no cycle to it, and the bench without
+pulled_behind_writeback caught 18 of 20 in control logic. That case now fails
+it by the rule of the pulled beat ahead of its line, because its write-back
+lines take the WBB entries in reverse order and the last one shares its index
+with the first pulled line's slot. Coverage is 100% of lines and 99.4% of
+branches (335 of 337). The two branches left are the last ``else`` of two
+registers behind clock gates that open only for a load or a reset. The
+mutant in which a GO-WritePull sets the PULLED bit of a free WBB entry was
+proved equivalent in the last run and left undecided in an earlier one, where
+it counted as a survivor, and the figure over all modules reads 27 or 28 of 30
+accordingly. Three mutants survive, and we found no port sequence that shows
+them:
 
-- a GO-WritePull that sets the PULLED bit of a free WBB entry, and a PRB free
-  that leaves the GO bit set: both bits are read only together with the
-  entry's valid bit, and the next allocate clears them in the edge that sets
-  it;
+- a PRB free that leaves the GO bit set: the bit is read only together with
+  the entry's valid bit, and the next allocate clears it in the edge that
+  sets it;
 - the GO event register without its reset: it loads the H2D Rsp port every
   cycle, which is idle while the core is in reset, so it is 0 before any
   entry leaves reset;
