@@ -107,7 +107,8 @@ module srg_dirty_data (
   assign direct_free = !read_valid && (output_count != 2'd2);
 
   assign line_written = slot_written[line_index][line_beat];
-  assign skid_match   = skid_valid && (skid_kind == SOURCE_STAGING) && (skid_index == line_index) && (skid_beat == line_beat);
+  assign skid_match   = skid_valid && (skid_kind == SOURCE_STAGING) && (line_source == SOURCE_STAGING)
+                     && (skid_index == line_index) && (skid_beat == line_beat);
   assign stage_match  = stage_pulled && (stage_index == line_index) && (stage_beat == line_beat);
 
   assign fetch_read  = line_valid && read_room && ((line_source == SOURCE_WRITEBACK) || line_written);
@@ -119,7 +120,9 @@ module srg_dirty_data (
   // LINE ORDER
   // Lines leave in the order they became ready: a write-back line when the pipeline
   // asks for it, a pulled line when its beat 0 reaches the stage. A pulled line that
-  // arrives while nothing else waits skips the queue and may go straight to D2H Data.
+  // arrives while nothing else waits skips the queue, also in the cycle in which the
+  // line ahead fetches its last chunk, and may go straight to D2H Data when no line
+  // was being fetched.
   logic         order_empty;
   logic         order_head;
   logic         line_take;
@@ -133,22 +136,21 @@ module srg_dirty_data (
   logic [11:0]  writeback_head_uqid;
 
   assign line_take    = (!line_valid || line_finish) && !order_empty;
-  assign bypass_start = !line_valid && order_empty && stage_arrive && !stage_beat;
-  assign bypass_load  = bypass_start && direct_free;
+  assign bypass_start = (!line_valid || line_finish) && order_empty && stage_arrive && !stage_beat;
+  assign bypass_load  = bypass_start && !line_valid && direct_free;
   assign direct_stage = fetch_stage || bypass_load;
 
   assign push_pulled    = stage_arrive && !stage_beat && !bypass_start;
   assign push_writeback = wbb_read;
 
-  // A pulled beat that the current line needs now or next, and that cannot go to D2H
-  // Data this cycle, stays out of the staging memory while the output has room for
-  // it within a cycle, because its write and read would leave D2H Data idle for a
-  // cycle. It waits in the skid register or the stage instead.
+  // A pulled beat of the current line, or beat 0 of a line that starts now, that
+  // cannot go to D2H Data this cycle stays out of the staging memory while a read
+  // could still take place, because its write and read would leave D2H Data idle
+  // for a cycle. It waits in the skid register or the stage instead.
   logic stage_for_line;
   logic stage_keep;
 
-  assign stage_for_line = line_valid && (line_source == SOURCE_STAGING) && (stage_index == line_index) && !line_finish
-                       && (stage_beat == (line_beat || fetch_done));
+  assign stage_for_line = line_valid && (line_source == SOURCE_STAGING) && (stage_index == line_index) && !line_finish;
   assign stage_keep     = stage_pulled && !direct_stage && read_room && (stage_for_line || bypass_start);
 
   // The skid register's beat for the line waits on the same terms. While D2H Data
