@@ -1101,13 +1101,13 @@ compilation. ``make model-races`` checks the write-back model with three wrong
 holds of ``wbb_ready`` and passes only when the verifier reports the stale row
 for each (run model-1.2):
 
-=================================================== ============== ==============
-Hold of ``wbb_ready``                               Target         Result
-=================================================== ============== ==============
-none (release 1.0)                                  model-race     stale row, about 10 s
-eviction beat in the skid register (release 1.1)    model-race-skid stale row, about 15 s
-beat in the stage or skid register, no pin term     model-race-late stale row, about 12 s
-=================================================== ============== ==============
+=================================================== ================ =====================
+Hold of ``wbb_ready``                               Target           Result
+=================================================== ================ =====================
+none (release 1.0)                                  model-race       stale row, about 10 s
+eviction beat in the skid register (release 1.1)    model-race-skid  stale row, about 15 s
+beat in the stage or skid register, no pin term     model-race-late  stale row, about 12 s
+=================================================== ================ =====================
 
 The state counts of a failing run vary from run to run, because the four
 threads stop at the first error they meet.
