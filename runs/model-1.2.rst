@@ -12,14 +12,14 @@ Results
 
 Four verifier threads, ``make model`` and ``make model-races``:
 
-======================================================== ============= ========== =========== ======
-Hold of ``wbb_ready``                                     Result        States     Rules fired Time
-======================================================== ============= ========== =========== ======
-pins, stage and skid register (release 1.2)               no error      352,020    3,512,308   63 s
-none (release 1.0, ``model-race``)                        stale row     113,764    515,847     9 s
-skid register alone (release 1.1, ``model-race-skid``)    stale row     172,037    824,942     15 s
-stage and skid register (``model-race-late``)             stale row     103,004    634,615     12 s
-======================================================== ============= ========== =========== ======
+====================================================== ========= ======= =========== ====
+Hold of ``wbb_ready``                                  Result    States  Rules fired Time
+====================================================== ========= ======= =========== ====
+pins, stage and skid register (release 1.2)            no error  352,020 3,512,308   63 s
+none (release 1.0, ``model-race``)                     stale row 113,764 515,847     9 s
+skid register alone (release 1.1, ``model-race-skid``) stale row 172,037 824,942     15 s
+stage and skid register (``model-race-late``)          stale row 103,004 634,615     12 s
+====================================================== ========= ======= =========== ====
 
 A failing run stops at the first error that any thread meets, so its counts vary
 from run to run (74,000 to 191,000 states, 5 to 20 s).
