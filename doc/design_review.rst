@@ -382,8 +382,9 @@ marked "to be written" does not exist yet.
      - high
      - The hold for C+1 is formed from the handshake at the pins, and the
        interface lets the free come in C (G-3, M-2).
-     - Write-back model, rules SKID and LATE; directed case of a free in the
-       handshake cycle, to be written
+     - ``make model-races`` (skid-only and late holds find the stale row),
+       ``+test=hold_handshake`` (fails on both wrong holds, in the hold check
+       and in the data), ``+test=hold_first``
    * - DR-28
      - An early stage moves the register half of the data return padding into
        its hops to the skid and D2H Data registers.
@@ -408,7 +409,9 @@ marked "to be written" does not exist yet.
      - A pulled beat that the line being sent needs now or next waits in the
        skid register or the stage instead of its slot while the output will
        have room within a cycle, and the room rule is stated as three places.
-     - Directed case of a pulled line behind a write-back line, to be written
+     - ``+test=pulled_behind_writeback`` (figure
+       ``pulled_behind_writeback_idle``, fails on a copy without the keep
+       rule)
    * - G-2
      - When the skid register holds an older beat, an eviction beat may wait
        in the stage, and the end of its hold is not visible at the ports.
@@ -416,15 +419,15 @@ marked "to be written" does not exist yet.
      - The interface gives what the ports show (C+1 and C+2 always, the skid
        case exactly) and says when the end is internal. The bench checks that
        and relies on data checks for the rest.
-     - Bench hold check; directed case of a beat that waits in the stage, to
-       be written
+     - Bench hold check, ``+test=hold_stage``
    * - G-3
      - The obligation "post the WBB free only after both beats" left open
        whether the free may come in the cycle of beat 1's handshake.
      - medium
      - The free may come in that cycle, and the hold from the pins covers
        the allocate that follows.
-     - Write-back model (M-2); directed case, to be written
+     - Write-back model (M-2), ``+test=hold_handshake``; the bench's cache
+       posts the free in the handshake cycle in random traffic
    * - G-4
      - The stage-to-memory hold figure left out the uncertainty and the
        derates.
