@@ -151,9 +151,11 @@ proc choose_tap {buffer net pins target} {
     }
   }
 
+  # The walk stops at the root of the built tree, because a branch on the spine
+  # would slow every register below it.
   while {1} {
     connect_tap $buffer $net
-    if {[fast_arrival $pins] <= $target + $tap_tolerance} {
+    if {[fast_arrival $pins] <= $target + $tap_tolerance || $net eq $::root_net} {
       break
     }
     set driver [$net getFirstOutput]
@@ -272,21 +274,28 @@ foreach {group patterns advance} $early_groups {
   dict set early_roots $group [list $root $advance]
 }
 
+# A tap also slows the tree below the net that it hangs on, so the choice is made
+# again against the other registers' new mean until the advance holds.
 proc choose_early_taps {} {
-  global early_roots early_root_list early_registers
-  set register_mean [other_mean]
+  global early_roots early_root_list early_registers tap_tolerance
   dict for {group entry} $early_roots {
     lassign $entry root advance
     set pins {}
     foreach register [dict get $early_registers $group] {
       lappend pins [get_pins [$register getName]/CLK]
     }
-    set fast_target [expr {$register_mean - $advance}]
     lassign [$root getLocation] x y
     set start [[[nearest_tree_leaf $x $y [subtree_nets $early_root_list]] findITerm A] getNet]
-    lassign [choose_tap $root $start $pins $fast_target] tap delays
-    puts [format "Early group %s: %d registers on tap %s with %d delay buffers, at FF %.1f ps for %.1f ps, at SS %.1f ps" \
-      $group [llength $pins] [$tap getName] $delays [fast_arrival $pins] $fast_target [slow_arrival $pins]]
+    for {set round 0} {$round < 3} {incr round} {
+      set fast_target [expr {[other_mean] - $advance}]
+      lassign [choose_tap $root $start $pins $fast_target] tap delays
+      set miss [expr {[fast_arrival $pins] - ([other_mean] - $advance)}]
+      puts [format "Early group %s: %d registers on tap %s with %d delay buffers, at FF %.1f ps for %.1f ps, at SS %.1f ps" \
+        $group [llength $pins] [$tap getName] $delays [fast_arrival $pins] [expr {[other_mean] - $advance}] [slow_arrival $pins]]
+      if {abs($miss) <= $tap_tolerance} {
+        break
+      }
+    }
   }
 }
 choose_early_taps
