@@ -389,9 +389,11 @@ marked "to be written" does not exist yet.
      - An early stage moves the register half of the data return padding into
        its hops to the skid and D2H Data registers.
      - medium
-     - The stage, the skid register and the output entries share one tap,
-       and the data return class counts every buffer on a path from a
-       ``cdat_`` pin or from the group.
+     - The stage, the skid register and the output entries are clocked
+       early, and the data return class counts every buffer on a path from a
+       ``cdat_`` pin or from the group. The trial gave the output entries a
+       tap of their own, less early than the stage's, because their outputs
+       leave with 0 ps of minimum delay.
      - Run trial-1.2 (class table)
    * - DR-29
      - A placed trial has ideal clocks and no hold repair, so it cannot show

@@ -312,24 +312,29 @@ release 1.1 relied on a row 3 pin refusing a new request (design review F-2).
 Clock schedule
 ~~~~~~~~~~~~~~
 
-The stage, the skid register and the two output entries (the data return
-group, 1,082 registers) hang on one early tap, about one tree segment ahead
-of the mean register arrival. The two data macros are clocked about one
-segment ahead of the group, and the tag macros, whose inputs all start at
-registers, one segment ahead of the mean as a first cut. A segment is about
-19 ps at FF and 35 ps at SS. Removing one also removes common-path credit, so
-each tap is measured at both corners (design review DR-18).
+The input stage and the skid register (530 registers) hang on one early tap,
+25 ps ahead of the other registers' mean arrival at FF, and the two output
+entries (552) on another, 6 ps ahead. The two data macros are clocked 45 ps
+ahead, 20 ps ahead of the stage, and the tag macros, whose inputs all start at
+registers, 19 ps ahead as a first cut. A tree segment is about 19 ps at FF and
+35 ps at SS. Removing one also removes common-path credit, so each tap is
+measured where hold is decided, at FF, and read at SS too (design review
+DR-18). The plan first gave the stage, the skid register and the output
+entries one shared tap (DR-28). The trial found no advance that suits both
+ends of that group, so the output entries got a tap of their own (run
+trial-1.2).
 
-The group gets a sub-tree of its own, built by the tree builder under one
-root buffer, so the main tree sees one load more. The root's tap, and each
-macro buffer's, is chosen among the nets above the nearest leaf of the main
-tree by timing the clock pins that it feeds with each in turn: the early
-arrival at FF against the hold target and the late arrival at SS against
-the setup target. A tap far from its loads adds wire, which both corners see
-alike, so it can meet the FF target while it takes far more than a segment
-at SS. The macro buffers load the tree, so the group's tap is chosen again
-after them. The port budget reference is the register nearest the mean
-arrival at every corner, which the early group moves about 2 ps earlier.
+Each early group gets a sub-tree of its own, built by the tree builder under
+one root buffer, so the main tree sees one load more. The root's tap, and
+each macro buffer's, is the lowest net above the nearest leaf of the main tree
+from which the clock pins that it feeds arrive by their target at FF, and
+delay buffers after it bring them up to the target. A delay buffer is mostly
+cell delay, which the slow corner scales as it does the tree, while a higher
+tap far from its loads would add wire, which it does not. The walk stops at
+the root of the built tree. Every tap slows the nets that it hangs on, so the
+taps are chosen again once all of them load the tree, the groups last. The
+port budget reference is the register nearest the mean arrival at every
+corner, which the early groups move about 2 ps earlier.
 
 The minimum delay of 0 ps on both the ``cdat_`` inputs and the ``d2h_dat_``
 outputs bounds the group's advance from both sides at FF:
@@ -342,10 +347,11 @@ outputs bounds the group's advance from both sides at FF:
   buffer. At the mean these outputs keep 28 ps of hold at FF (run
   trial-1.2), so the entries can be at most about 23 ps ahead.
 
-The window from 17 to 23 ps is narrow, and the trial's taps do not hold the
-group inside it (run trial-1.2). Splitting the group, with the stage and
-skid register further ahead than the output entries, widens it, and costs
-padding on the hop from the stage to the entries.
+The window from 17 to 23 ps is too narrow for one tap once routing and the
+repair after it add their own margin: with one tap the trial's routed
+database had 1,178 hold buffers on the data return, with two taps 591 (run
+trial-1.2). The hop from the stage to the output entries then loses 19 ps of
+hold, which the mux between them covers at most pins.
 
 Paths of the schedule, at SS for setup and FF for hold:
 

@@ -43,15 +43,17 @@ set layer_resistance_m9 8.9e-3
 set macro_power {fakeram7_256x34 1.5e-3 fakeram7_64x256 3.0e-3}
 
 # CLOCK TAPS
-# Time by which each group is clocked ahead of the mean register arrival, in ps of
-# early arrival at the fast corner, where a tree segment is about 19 ps. The data return
-# input stage, skid register and D2H Data output entries share one tap, and the data
-# macros are clocked ahead of them.
+# Time by which each group is clocked ahead of the other registers' mean arrival, in
+# ps of early arrival at the fast corner, where a tree segment is about 19 ps. The
+# data return input stage and skid register go furthest, because cdat_ arrives at
+# 0 ps, and the D2H Data output entries least, because d2h_dat_ leaves with 0 ps of
+# minimum delay. The data macros are clocked ahead of the stage.
 set early_groups {
-  return {u_dirty.u_return.* u_dirty.u_output.*} 19.0
+  return {u_dirty.u_return.*} 25.0
+  output {u_dirty.u_output.*} 6.0
 }
 set early_root_buffer BUFx12f_ASAP7_75t_L
-set macro_tap_advance {fakeram7_64x256 38.0 fakeram7_256x34 19.0}
+set macro_tap_advance {fakeram7_64x256 45.0 fakeram7_256x34 19.0}
 set tap_delay_buffer BUFx2_ASAP7_75t_L
 set tap_tolerance 3.0
 set tap_delay_limit 6
