@@ -182,12 +182,12 @@ figures of the last recorded sign-off run.
      - not run
      - not run
    * - `trial-1.2 <trial-1.2.rst>`_
-     - 555ec6b
-     - clock tree and hold repair (placement parasitics), 1,849 hold buffers
-     - +9.2
-     - not read
-     - +6.8
-     - not run
-     - not run
-     - 43,145 cells
+     - 108b631
+     - routed and repaired, not signed off (1,807 hold buffers at the tree, 2,749 after routing)
+     - +15.3 (flow report after the repair round)
+     - 0
+     - +8.0
+     - 0
+     - 0 (router)
+     - 43,135 cells at the tree
      - 27,349

@@ -3,11 +3,14 @@ trial-1.2: the data return stage through the clock tree and hold repair
 
 This trial takes the release 1.2 RTL through synthesis, placement, the clock
 tree with the early taps and timing repair, in the flow mode at SS for setup
-and at SS and FF for hold, and stops before routing (commit 555ec6b, whose RTL
-is that of dd9da93). A placed design has ideal clocks and no hold repair, so
-the hold classes can only be seen here (design review DR-29). ``make
-tree-report`` writes the reports below from ``build/backend/7_cts.odb``.
-Timing is on placement parasitics.
+and at SS and FF for hold (commit 108b631, whose RTL is that of 02ab152). A
+placed design has ideal clocks and no hold repair, so the hold classes can only
+be seen here (design review DR-29). ``make tree-report`` writes the reports
+below from ``build/backend/7_cts.odb``, on placement parasitics. ``make`` then
+routed the same database and ran the repair round after routing, to GDS and
+the hand-off views, with the routed netlist proved equal to the RTL. That
+database is not signed off, and its figures only show how far the trial is
+from release 1.2's targets.
 
 Port paths into the memories
 ----------------------------
@@ -30,38 +33,54 @@ check-port-paths-bad`` hangs one write data pin of a data macro on
 Worst paths
 -----------
 
-Setup at SS in the functional mode, one path for each of the ten worst
-endpoints (``tree_worst.rpt``)::
+Setup at SS in the functional mode at the tree, one path for each of the ten
+worst endpoints (``tree_worst.rpt``)::
 
        slack  startpoint                          endpoint
-         9.2  upd_data[45]                        u_resp.credit_ok_q/D
-        11.0  upd_data[45]                        u_conflict.wbb_ready_q/D
-        13.1  upd_data[45]                        u_dirty.slot_index_q[1]/D
-        14.6  upd_data[45]                        u_queue.ready_q/D
-        24.2  upd_data[45]                        u_resp.used_q[2]/D
-        27.8  u_conflict.go_index_q[2]/QN         u_dirty.slot_index_q[0]/D
-        30.2  u_resp.state_write_set[0]/QN        g_way[0].u_way.u_bank1.u_macro/addr_in[6]
-        34.6  upd_data[45]                        u_resp.used_q[1]/D
-        38.1  upd_data[45]                        u_queue.count_q[1]/D
-        38.4  upd_data[45]                        u_queue.count_q[4]/D
+       -33.4  u_conflict.g_wbb[9].taken_q/QN      u_dirty.slot_index_q[0]/D
+        -3.9  wbb_index[4]                        u_conflict.wbb_ready_q/D
+        17.6  pull_ready                          u_resp.released_q[2]/D
+        18.7  upd_data[45]                        u_dirty.slot_index_q[1]/D
+        19.7  u_dirty.line_index[0]/QN            u_dirty.u_staging.u_macro/addr_in[0]
+        31.3  u_core_reset.reset_q/QN             wbb_ready
+        34.5  wbb_index[4]                        u_resp.credit_ok_q/D
+        34.8  pull_ready                          u_resp.released_q[1]/D
+        35.0  upd_data[45]                        u_dirty.slot_avail_q/D
+        35.4  upd_data[45]                        u_dirty.slot_index_q[2]/D
 
 The class from ``cdat_beat`` is gone. The worst path from each data return
-input now ends at the input stage or at the WBB ready register:
+input now ends at the input stage, at the output entries or at the WBB ready
+register:
 
-================ ====================================== ==========
-Input            Endpoint                                Slack (ps)
-================ ====================================== ==========
-``cdat_valid``   ``u_dirty.u_return.stage_data[9]``      +57.7
-``cdat_kind``    ``u_conflict.wbb_ready_q``              +198.4
-``cdat_index``   ``u_dirty.u_return.stage_index[3]``     +225.5
-``cdat_beat``    ``u_dirty.u_return.stage_beat``         +218.6
-``cdat_data``    ``u_dirty.u_return.stage_data[214]``    +214.6
-``d2h_dat_ready`` ``u_dirty.u_output.head_data[53]``     +65.5
-================ ====================================== ==========
+.. list-table::
+   :header-rows: 1
 
-The worst class is now the decision-cycle compare from ``upd_data`` (590 ps
-budget), which is not among the ten worst paths of release 1.0's sign-off (run
-signoff-fifth). The worst hold at FF is +6.8 ps, on a scan hop.
+   * - Input
+     - Endpoint
+     - Slack (ps)
+   * - ``cdat_valid``
+     - ``u_dirty.u_return.stage_data[6]``
+     - +70.3
+   * - ``cdat_kind``
+     - ``u_conflict.wbb_ready_q``
+     - +223.0
+   * - ``cdat_index``
+     - ``u_dirty.u_return.stage_index[3]``
+     - +239.8
+   * - ``cdat_beat``
+     - ``u_dirty.u_return.stage_beat``
+     - +242.1
+   * - ``cdat_data``
+     - ``u_dirty.u_return.stage_data[159]``
+     - +230.5
+   * - ``d2h_dat_ready``
+     - ``u_dirty.u_output.head_uqid[5]``
+     - +39.4
+
+The two negative paths end at the slot search and the WBB ready register, in
+the decision cycle, and the repair round after routing closes them: the flow's
+report after it reads +15.3 ps of setup and +8.0 ps of hold in the core clock.
+The worst hold at FF at the tree is +6.1 ps, from ``h2d_req_data``.
 
 Clock taps
 ----------
@@ -69,21 +88,41 @@ Clock taps
 Mean early arrival at FF and late arrival at SS of the clock pins
 (``tree_taps.rpt``):
 
-=========================== ====== ========== ==========
-Group                       Pins   FF (ps)    SS (ps)
-=========================== ====== ========== ==========
-other registers             6,926  209.8      413.6
-data return group           1,082  189.4      348.6
-tag macros (16)             16     188.6-193.9 355.2-384.3
-staging macro               1      181.7      333.5
-write-back macro            1      160.9      307.9
-=========================== ====== ========== ==========
+.. list-table::
+   :header-rows: 1
 
-The group is 20.4 ps ahead of the other registers at FF, on its target of 19 ps.
-At SS it is 65 ps ahead, more than the 35 ps of a tree segment, because its
-sub-tree has three levels of its own and its tap is higher in the tree. The
-staging macro is only 8 ps ahead of the group at FF, because the group's tap
-was chosen after it and loads the same part of the tree.
+   * - Group
+     - Pins
+     - FF (ps)
+     - SS (ps)
+   * - other registers
+     - 6,926
+     - 211.0
+     - 411.6
+   * - input stage and skid register
+     - 530
+     - 183.5
+     - 339.0
+   * - D2H Data output entries
+     - 552
+     - 202.7
+     - 373.5
+   * - tag macros
+     - 16
+     - 183.0 to 195.6
+     - 339.7 to 387.1
+   * - staging macro
+     - 1
+     - 165.5
+     - 299.7
+   * - write-back macro
+     - 1
+     - 174.8
+     - 326.2
+
+The stage is 27.5 ps ahead of the other registers at FF and the output entries
+8.3 ps, against targets of 25 and 6. At SS the stage is 73 ps ahead, more than
+two tree segments, because its sub-tree has three levels of its own.
 
 Hold cells by class
 -------------------
@@ -96,78 +135,146 @@ The reset ports, ``scan_mode`` and ``scan_en`` count as other, because no hold
 check starts at them in either mode. For release 1.0 the group is the skid and
 D2H Data registers.
 
-============ ================= ================= ============
-Class        Release 1.0, tree Release 1.0, final Trial, tree
-============ ================= ================= ============
-data return  2,649             3,036             465
-SRAM inputs  202               289               0
-other ports  685               848               1,031
-scan         184               354               221
-other        81                285               132
-total        3,801             4,812             1,849
-============ ================= ================= ============
+.. list-table::
+   :header-rows: 1
 
-Release 1.2's targets are at most 600 on data return and SRAM inputs together
-and at most 2,200 in all. At the stage of the tree the trial has 465 and 1,849.
-Release 1.0 grew by 1,011 buffers from this stage to its final database, most
-of them in the repair round after routing, so the trial is not yet clear of
-the total target. Of the 465 data return buffers, 216 are on the stage's data
-inputs and 123 on the ``d2h_dat_`` outputs: both ends of the group want a
-different advance (below).
+   * - Class
+     - Release 1.0, tree
+     - Release 1.0, final
+     - Trial, tree
+     - Trial, after routing
+   * - data return
+     - 2,649
+     - 3,036
+     - 305
+     - 591
+   * - SRAM inputs
+     - 202
+     - 289
+     - 0
+     - 0
+   * - other ports
+     - 685
+     - 848
+     - 1,151
+     - 1,509
+   * - scan
+     - 184
+     - 354
+     - 227
+     - 376
+   * - other
+     - 81
+     - 285
+     - 124
+     - 273
+   * - total
+     - 3,801
+     - 4,812
+     - 1,807
+     - 2,749
 
-``make`` on the same commit then routed the block and ran the repair round
-after routing, to GDS and the hand-off views, with the routed netlist proved
-equal to the RTL. That database is not signed off, and its figures only show
-how far the trial is from step 2's targets:
-
-============ ============================
-Class        After routing and repair
-============ ============================
-data return  567
-SRAM inputs  0
-other ports  1,744
-scan         251
-other        243
-total        2,805
-============ ============================
-
-Data return and SRAM inputs stay under 600, but the total is 605 over 2,200.
-Almost all of the 956 new buffers come from the repair at global route, where
+Release 1.2's targets are at most 600 on data return and SRAM inputs together,
+and at most 2,200 in all. After routing the trial has 591 and 2,749: the data
+return is just inside its target, and the total is 549 over. Almost all of
+the buffers added after the tree come from the repair at global route, where
 the router pads every endpoint that meets hold by a narrow margin against
-coupling and variation (1,446 endpoints, 960 buffers; release 1.0's run padded
-1,717 endpoints with 1,061). This time 713 of them sit on paths from other
-input ports (1,031 to 1,744), against 163 in release 1.0, so more port paths
-now end just above the margin. The flow's own report after the round reads
-+16.7 ps of setup and +2.8 ps of hold in the core clock.
+coupling and variation (tools/README.rst), and most of them land on paths from
+the other input ports. Global routing ended with no overflow and detailed
+routing with no violation. Of the 591 data return buffers, 175 are on
+the stage's data inputs, 213 on the ``d2h_dat_`` outputs and 96 on the stage's
+hops into the data macros.
 
 Taps that were tried
 --------------------
 
-Hold buffers at the stage of the tree, for each form of the taps. The first
-nine ran on the RTL before the keep rules of design review G-1; the RTL
-changes placement, so the same form moves by a few hundred buffers between
-the two RTLs (1,813 against 1,472 for the score form).
+Hold buffers at the tree, and after routing where it was run, for each form of
+the taps. Forms 1 to 9 ran on the RTL before the keep rules of design review
+G-1, and the RTL moves placement, so one form can differ by a few hundred
+buffers between two RTLs. The setup column is the core clock's worst setup in
+the flow mode at the tree, with its 10 ps repair margin.
 
-==== ======================================================= =========== ====== ==============
-Form Taps                                                    Return+SRAM Total  Setup, flow (ps)
-==== ======================================================= =========== ====== ==============
-1    group's leaves moved up one level of the built tree     563 + 30    1,721  +4.4
-2    group's leaves moved up to a latency target             677 + 1     1,976  not kept
-3    group sub-tree, root moved up while late, SS targets    2,023 + 2   2,937  not kept
-4    as 3, stage and skid register only                      314 + 1     1,559  not kept
-5    as 3, FF targets                                        561 + 0     1,924  -28.6
-6    score of the misses at FF and SS                        432 + 0     1,813  +14.7
-7    pin latency built as skew by the tree builder           not read    2,528  -7.9
-8    as 6, buffers placed by the tap's driver                not read    2,567  -27.2
-9    as 6, release 1.2 RTL                                   808 + 4     2,281  not kept
-10   lowest tap and delay buffers, one pass                  913 + 2     2,477  +1.8
-11   as 10, against the other registers, macros then group
-     chosen again on the final tree                          465 + 0     1,849  +18.3
-==== ======================================================= =========== ====== ==============
+.. list-table::
+   :header-rows: 1
 
-Release 1.0 at the same stage: 2,851 and 3,801, flow setup +2.6 ps. The flow
-setup column is the core clock's worst setup in the flow mode, with its 10 ps
-repair margin; the flow mode's scan enable paths are left out.
+   * - Form
+     - Taps
+     - Return + SRAM
+     - Total
+     - Setup (ps)
+   * - 1
+     - the group's leaves moved up one level of the built tree
+     - 563 + 30
+     - 1,721
+     - +4.4
+   * - 2
+     - the group's leaves moved up to a latency target
+     - 677 + 1
+     - 1,976
+     - not kept
+   * - 3
+     - a sub-tree of the group, its root moved up while late, SS targets
+     - 2,023 + 2
+     - 2,937
+     - not kept
+   * - 4
+     - as 3, stage and skid register only
+     - 314 + 1
+     - 1,559
+     - not kept
+   * - 5
+     - as 3, FF targets
+     - 561 + 0
+     - 1,924
+     - -28.6
+   * - 6
+     - a score of the misses at FF and SS
+     - 432 + 0
+     - 1,813
+     - +14.7
+   * - 7
+     - pin latency built as skew by the tree builder
+     - not read
+     - 2,528
+     - -7.9
+   * - 8
+     - as 6, buffers placed by the tap's driver
+     - not read
+     - 2,567
+     - -27.2
+   * - 9
+     - as 6, RTL of dd9da93
+     - 808 + 4
+     - 2,281
+     - not kept
+   * - 10
+     - the lowest tap early enough and delay buffers, one pass
+     - 913 + 2
+     - 2,477
+     - +1.8
+   * - 11
+     - as 10, against the other registers, macros then group chosen again
+     - 465 + 0 (routed 567 + 0)
+     - 1,849 (routed 2,805)
+     - +18.3
+   * - 12
+     - as 11, RTL of 02ab152
+     - 1,621 + 0
+     - 2,898
+     - -5.2
+   * - 13
+     - as 12, taps kept below the tree's root, group chosen until its advance
+       holds
+     - 526 + 0 (routed 1,178 + 0)
+     - 1,811 (routed 2,839)
+     - +13.6
+   * - 14
+     - as 13, the output entries on a tap of their own (adopted)
+     - 305 + 0 (routed 591 + 0)
+     - 1,807 (routed 2,749)
+     - -36.1 (routed +15.3)
+
+Release 1.0 at the same stage: 2,851 and 3,801, setup +2.6 ps.
 
 What decided each step:
 
@@ -175,20 +282,25 @@ What decided each step:
   early. The tree's leaves lie at different depths, so one level up gave some
   of the group's leaves 8 ps and others nothing, and the added loads slowed the
   nets that they were hung on.
-- A sub-tree of its own (form 3 on) keeps the group together within a few
-  picoseconds. With targets at SS alone, the group and the output entries
-  were 46 ps early at SS, the ``d2h_dat_`` outputs took 662 buffers, and the
-  data macros were behind the group, which took 1,191 on their write data.
+- A sub-tree of its own (form 3 on) keeps a group together within a few
+  picoseconds. With targets at SS alone, the group was 46 ps early at SS, the
+  ``d2h_dat_`` outputs took 662 buffers, and the data macros were behind the
+  group, which took 1,191 on their write data.
 - Targets at FF alone (form 5) picked a tap ahead of the spine for the
   write-back macro: on time at FF, but 190 ps early at SS, because the tap's
   300 um of wire is the same at both corners while the tree's cells are not.
   Setup into that macro failed by 28.6 ps.
 - The tree builder's own latency-as-skew option (form 7) left the group at
   the mean (tools/README.rst).
-- A delay buffer after the lowest early enough tap (forms 10 and 11) lands
-  within 3 ps of the FF target. The targets must be taken against the
-  registers outside the group, and every tap chosen again once all of them
-  load the tree, because each tap slows the nets that it hangs on.
+- A delay buffer after the lowest tap that is early enough (form 10 on) lands
+  within 3 ps of the FF target, but each tap slows the nets that it hangs on.
+  In form 12 the group's tap moved onto the spine, slowed every register below
+  it by 18 ps after its target had been taken, and the group ended 40 ps
+  ahead. Form 13 keeps taps below the tree's root and chooses again against
+  the new mean.
+- With one tap 19 ps ahead (form 13), routing and its repair left 554 buffers
+  on the ``d2h_dat_`` outputs and 402 on the stage's inputs: the window below
+  is too narrow for one tap. Form 14 splits it.
 
 The window of the data return group
 -----------------------------------
@@ -196,18 +308,15 @@ The window of the data return group
 With the output entries at the mean (form 4), the ``d2h_dat_`` outputs kept
 28.3 ps of hold at FF before repair, and the stage's ``cdat_`` inputs missed by
 3 ps with the group 6 ps early. So the stage wants about 17 ps of advance at FF
-and the output entries at most about 23 ps. Form 11 puts the whole group 20 ps
-ahead of the other registers, but the port budgets count from one register
-near the mean of all registers at each corner, and the two ends of the group
-still took 216 and 123 buffers. Step 2 will try the stage and skid register
-further ahead than the output entries, with the padding that this moves onto
-the hop between them counted, and the data macros chosen after the group.
+and the output entries at most about 23 ps, and the repair after routing pads
+anything left within a few picoseconds of its margin. Two taps, 25 and 6 ps
+ahead, bring the routed data return class to 591.
 
 Not run
 -------
 
-The trial stops before routing, so it has no extracted parasitics, no
-crosstalk and no router figures, and the repair round after routing has not
-run. The shift mode was repaired for hold but is not in the reports above. The
-setup figures of forms 2 to 4 and 9 were overwritten by the next form and are
-not kept.
+The trial is not signed off: the routed database has had no sign-off
+extraction, timing, DRC or power run. The shift mode was repaired for hold
+but is not in the reports above. The setup figures of forms 2 to 4 and 9 were
+overwritten by the next form and are not kept, and forms 1 to 10 were not
+routed.
