@@ -26,8 +26,9 @@ return group and the memories can be clocked ahead of the other registers
 (plan, Data return stage). Its specification, write-back model, RTL and
 testbench have landed, and a trial through the clock tree and hold repair
 shows no port path into a memory, no setup path from `cdat_beat` among the
-worst, and 1,849 hold buffers at that stage against release 1.0's 3,801 (run
-trial-1.2). The layout, the clock schedule and the sign-off of release 1.2
+worst, and 1,807 hold buffers at that stage against release 1.0's 3,801; routed
+and repaired, it holds 2,749, of which 591 are on the data return and none on
+memory inputs (run trial-1.2). The layout, the clock schedule and the sign-off of release 1.2
 are the next step. The figures below are release 1.1's (commit 78f2dcd, run
 signoff-1.1); release 1.0's are in run signoff-fifth (commit 1e8c552). The
 four flow tools and their notes are in [tools/](tools/README.rst).
@@ -49,11 +50,11 @@ Views).
 
 Open and known:
 
-- release 1.2 is not laid out past the trial: the repair round after routing
-  added 1,011 hold buffers to release 1.0, and the trial's data return group
-  is squeezed between the `cdat_` inputs, which want it about 17 ps ahead at
-  FF, and the `d2h_dat_` outputs, which allow at most about 23 ps (run
-  trial-1.2);
+- release 1.2 is not signed off: its trial database, routed and repaired,
+  has 2,749 hold buffers, 549 over release 1.2's target of 2,200, most of the
+  growth on paths from the other input ports in the router's hold padding
+  after global route, and its data return class of 591 is just inside the
+  target of 600 (run trial-1.2);
 - release 1.1's setup at SS is +8.8 ps, on port budget paths from
   `cdat_beat`, and its hold at FF +5.9 ps (run signoff-1.1);
 - four mutants survive inside the bars, each with the reason no port
