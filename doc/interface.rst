@@ -561,13 +561,19 @@ A chunk is read from a memory only while at most two of the three places
 are taken, and a chunk goes from the stage or the skid register to the
 entries only while no read is in flight and at most one entry is taken. A
 transfer in the same cycle is not counted, so ``d2h_dat_ready`` reaches no
-memory input. A pulled beat that the line being sent needs now or next, and
-that cannot go to the entries in its cycle, waits in the skid register or
-the stage instead of its staging slot while a read could still take place,
-so that a pulled line that follows a write-back line costs no idle cycle.
-With ``d2h_dat_ready`` held high, the output sends one chunk every cycle
-while lines wait. A beat handshaken on ``cdat_`` in cycle C is sent on D2H
-Data in C+2 at the earliest.
+memory input. A pulled beat of the line being sent, or beat 0 of a line that
+starts in its cycle, that cannot go to the entries in its cycle waits in the
+skid register or the stage instead of its staging slot while at most two of
+the three places are taken, so that the line does not pay a staging write
+and read. When a line's last chunk goes to the entries from the stage or the
+skid register, the next line in order reads its chunk 0 in the same cycle.
+
+With ``d2h_dat_ready`` held high, D2H Data is idle in a cycle only while the
+next chunk in line order is not yet in the block. A chunk of a pulled line is
+in the block from the second cycle after its beat's handshake, and chunk 1 of
+a write-back line from the cycle after its chunk 0 is taken. A beat
+handshaken on ``cdat_`` in cycle C is therefore sent on D2H Data in C+2 at the
+earliest.
 
 There are 32 staging slots. A data pull names the lowest free slot in
 ``pull_slot``. The slot is held from the decision until chunk 1 of its line
