@@ -143,18 +143,33 @@ module srg_dirty_data (
   assign push_pulled    = stage_arrive && !stage_beat && !bypass_start;
   assign push_writeback = wbb_read;
 
+  // EARLY READ OF THE NEXT LINE
+  // When the current line's last chunk goes to D2H Data from the skid register or the
+  // stage, the memories are free, and the next line in order reads its chunk 0 in the
+  // same cycle. A cycle later, D2H Data would be idle for a cycle.
+  logic        early_read;
+  logic [4:0]  head_index;
+  logic [11:0] head_uqid;
+  logic        head_readable;
+
+  assign head_index    = (order_head == SOURCE_WRITEBACK) ? writeback_head_index : pending_slot_head;
+  assign head_uqid     = (order_head == SOURCE_WRITEBACK) ? writeback_head_uqid : slot_uqid[pending_slot_head];
+  assign head_readable = (order_head == SOURCE_WRITEBACK) || slot_written[pending_slot_head][0];
+  assign early_read    = line_finish && !fetch_read && line_take && head_readable;
+
   // A pulled beat of the current line, or beat 0 of a line that starts now, that
   // cannot go to D2H Data this cycle stays out of the staging memory while a read
   // could still take place, because its write and read would leave D2H Data idle
-  // for a cycle. It waits in the skid register or the stage instead.
+  // for a cycle. It waits in the skid register or the stage instead. With both
+  // output entries and the memory output full it goes to its slot.
   logic stage_for_line;
   logic stage_keep;
 
   assign stage_for_line = line_valid && (line_source == SOURCE_STAGING) && (stage_index == line_index) && !line_finish;
   assign stage_keep     = stage_pulled && !direct_stage && read_room && (stage_for_line || bypass_start);
 
-  // The skid register's beat for the line waits on the same terms. While D2H Data
-  // is stalled it goes to its slot, so that cdat_ready does not wait on the link.
+  // The skid register's beat for the line waits on the same terms, so cdat_ready
+  // waits on a stalled link only while the memory output is free.
   logic skid_keep;
 
   assign skid_keep = skid_match && read_room;
@@ -171,14 +186,9 @@ module srg_dirty_data (
   always_ff @(posedge clk) begin
     if (line_take) begin
       line_source <= order_head;
-      line_beat   <= 1'b0;
-      if (order_head == SOURCE_WRITEBACK) begin
-        line_index <= writeback_head_index;
-        line_uqid  <= writeback_head_uqid;
-      end else begin
-        line_index <= pending_slot_head;
-        line_uqid  <= slot_uqid[pending_slot_head];
-      end
+      line_beat   <= early_read;
+      line_index  <= head_index;
+      line_uqid   <= head_uqid;
     end else if (bypass_start) begin
       line_source <= SOURCE_STAGING;
       line_index  <= stage_index;
@@ -196,7 +206,7 @@ module srg_dirty_data (
     if (rst) begin
       read_valid <= 1'b0;
     end else begin
-      read_valid <= fetch_read || (read_valid && !read_load);
+      read_valid <= fetch_read || early_read || (read_valid && !read_load);
     end
   end
 
@@ -206,6 +216,11 @@ module srg_dirty_data (
       read_index  <= line_index;
       read_beat   <= line_beat;
       read_uqid   <= line_uqid;
+    end else if (early_read) begin
+      read_source <= order_head;
+      read_index  <= head_index;
+      read_beat   <= 1'b0;
+      read_uqid   <= head_uqid;
     end
   end
 
@@ -219,8 +234,14 @@ module srg_dirty_data (
   logic [5:0]   writeback_write_addr;
   logic [255:0] writeback_wdata;
 
-  assign staging_read   = fetch_read && (line_source == SOURCE_STAGING);
-  assign writeback_read = fetch_read && (line_source == SOURCE_WRITEBACK);
+  logic [5:0]   read_addr;
+  logic         writeback_line_read;
+
+  assign staging_read   = (fetch_read && (line_source == SOURCE_STAGING)) || (early_read && (order_head == SOURCE_STAGING));
+  assign writeback_read = (fetch_read && (line_source == SOURCE_WRITEBACK)) || (early_read && (order_head == SOURCE_WRITEBACK));
+  assign read_addr      = fetch_read ? {line_index, line_beat} : {head_index, 1'b0};
+
+  assign writeback_line_read = fetch_read && (line_source == SOURCE_WRITEBACK);
 
   srg_data_return u_return (
     .clk                  (clk),
@@ -263,7 +284,7 @@ module srg_dirty_data (
   logic [5:0]   staging_addr;
 
   assign staging_ce   = staging_read || staging_write;
-  assign staging_addr = staging_read ? {line_index, line_beat} : staging_write_addr;
+  assign staging_addr = staging_read ? read_addr : staging_write_addr;
 
   srg_sram_64x256 u_staging (
     .clk   (clk),
@@ -279,7 +300,7 @@ module srg_dirty_data (
   logic [5:0]   writeback_addr;
 
   assign writeback_ce   = writeback_read || writeback_write;
-  assign writeback_addr = writeback_read ? {line_index, line_beat} : writeback_write_addr;
+  assign writeback_addr = writeback_read ? read_addr : writeback_write_addr;
 
   srg_sram_64x256 u_writeback (
     .clk   (clk),
@@ -563,7 +584,7 @@ module srg_dirty_data (
       rows_read_q  <= 1'b0;
     end else begin
       evict_beat_q <= writeback_write;
-      rows_read_q  <= writeback_read && line_beat;
+      rows_read_q  <= writeback_line_read && line_beat;
     end
   end
 
@@ -572,7 +593,7 @@ module srg_dirty_data (
       evict_beat_index_q <= writeback_write_addr[5:1];
       evict_beat_num_q   <= writeback_write_addr[0];
     end
-    if (writeback_read) begin
+    if (writeback_line_read) begin
       rows_read_index_q <= line_index;
     end
   end
