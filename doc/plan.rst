@@ -1040,90 +1040,67 @@ write-back line from the cycle after chunk 0, because both of its rows are
 in the write-back memory from the decision on. A cycle in which a write-back
 line may be next is not judged, because the ports show its decision only as
 a window and the interface document gives no time from the decision to its
-chunk 0. Every run prints its idle cycles by class:
+chunk 0. Every run prints its idle cycles by class (idle cycles with
+``d2h_dat_ready`` high, on the RTL of commit 0aef8f5 and on the copy without
+the keep rule):
 
-==================================== ========== ========== ======= ============
-Run                                  Beat not   Not judged Failing Failing on
-                                     in block                      keep_removed
-==================================== ========== ========== ======= ============
-workload                             295        2          0       6
-opcodes, hold_first, hold_handshake  10         229        0       0
-conflicts, skid_direct               192        483        0       5
-dirty, skid_race, skid_clean         162        406        0       43
-ordering, hold_stage                 159        202        0       1
-full, skid_longest                   26         161        0       10
-ahb                                  6          0          0       0
-resets, skid_reset                   77         144        0       3
-resets, pulled_behind_writeback      64         161        3       41
-parity, skid_pulled                  271        9          12      117
-random, stage_reset                  285        67         0       9
-random, d2h_stall                    205        28         0       9
-==================================== ========== ========== ======= ============
+=================================== ================== ========== ======= =======================
+Run                                 Waiting for a beat Not judged Failing Failing on keep_removed
+=================================== ================== ========== ======= =======================
+workload                            295                2          0       6
+opcodes, hold_first, hold_handshake 10                 229        0       0
+conflicts, skid_direct              192                483        0       5
+dirty, skid_race, skid_clean        162                406        0       3
+ordering, hold_stage                178                229        0       0
+full, skid_longest                  26                 161        0       2
+ahb                                 6                  0          0       0
+resets, skid_reset                  77                 144        0       3
+resets, pulled_behind_writeback     64                 161        0       19
+parity, skid_pulled                 294                9          0       69
+random, stage_reset                 285                67         0       8
+random, d2h_stall                   205                28         0       9
+=================================== ================== ========== ======= =======================
 
-A third copy, ``tests/cases/keep_removed.patch``, sets ``stage_keep`` to 0,
-so a pulled beat of the line being sent always goes to its staging slot. Ten
-runs fail on it. pulled_behind_writeback counts 12 of its idle cycles in the
-eight rounds with beat 0 two cycles ahead of the last write-back chunk
-(figure ``pulled_behind_writeback_idle``, 0 on the RTL) and 29 in the other
-rounds (figure ``pulled_behind_writeback_other_idle``).
+``tests/cases/keep_removed.patch`` sets ``stage_keep`` to 0, so a pulled beat of
+the line being sent always goes to its staging slot, and nine runs fail on it.
+pulled_behind_writeback counts its idle cycles in the eight rounds with beat 0
+two cycles ahead of the last write-back chunk (figure
+``pulled_behind_writeback_idle``) and in the other rounds (figure
+``pulled_behind_writeback_other_idle``), both 0 on the RTL.
 
-The RTL fails the check in two runs, with 15 single idle cycles. In each, a
-pulled line whose beat 0 went to its staging slot follows a line whose last
-chunk went to the output entries from the skid register. The waiting line
-becomes the line being sent only in the cycle after that fetch, its first
-staging read is made then, and the chunk of the line ahead is the only one in
-the entries, so D2H Data is idle for a cycle although beat 0 was taken 4 to
-21 cycles before. In pulled_behind_writeback the line ahead is the first
-pulled line of a round in which the cache sends beat 1 two cycles after beat
-0. Its beat 0 went to its slot behind the write-back lines, its beat 1 lost
-to the staging read of beat 0 and waited in the skid register, and beat 0 of
-the second line reached the stage meanwhile and went to its slot:
-
-===== ==== ============ ============ ========== ===============
-Round UQID Beat 0 taken Beat 1 taken Idle cycle Chunks sent
-===== ==== ============ ============ ========== ===============
-22    610  16629        16632        16633      16634, 16635
-28    641  16903        16906        16907      16908, 16909
-34    673  17190        17193        17194      17195, 17196
-===== ==== ============ ============ ========== ===============
-
-Beat 1 was in the block in time for chunk 1 to follow chunk 0 in the idle
-cycle. The 36 idle cycles of the case in which the next chunk's beat had not
-yet been taken (figure ``pulled_behind_writeback_beat_waits``) pass. In
-skid_pulled, where the link holds D2H Data back at times, the same order of
-fetches gives 12 idle cycles. The fault stays open until the RTL or the
-interface document changes. The keep rule of release 1.2 removed the two
-earlier causes of idle cycles, which the case counted as 22.
+The check found 15 single idle cycles in two runs on the RTL before commit
+0aef8f5. In each, a pulled line whose beat 0 had gone to its staging slot
+followed a line whose last chunk went to the output entries from the skid
+register. The waiting line became the line being sent in that cycle but made
+its first staging read only in the next, so the output ran dry for a cycle
+although beat 0 had been taken 4 to 21 cycles before. The RTL now reads the
+next line's chunk 0 in the cycle in which the line ahead leaves from the skid
+register or the stage, and no run has such a cycle.
 
 The four-state reset simulation, the scan shift simulation through every
 chain, the SLVT share and the utilization check are the project's own
 scripts. The design review table lists the run that covers each finding.
 
 The mutant check catches 27 of the 30 mutants drawn over all modules and 19
-of the 20 in control logic (run signoff-third), and the same on release 1.1's
-patched RTL and testbench (run signoff-1.1). On release 1.2's RTL, with the
-changed keep rule and the idle check, it catches 29 of 30 and 19 of 20. The
-mutant check needs every run to pass without a mutant, so the two runs that
-fail the idle check on the RTL took ``+dat_idle_check=0`` for this count and
-kept every other check. Release 1.2's draw includes a skid register that never
-writes a pulled beat to its slot. That beat then waits until its line is sent,
-which only a stop of the link shows, so d2h_stall stops D2H Data with a pulled
-beat of a later line in the skid register. The draw also holds a keep rule
-that ignores the source of the line being sent, which keeps a pulled beat in
-the skid register while a write-back line of the same index fetches the same
-beat. D2H Data loses no cycle to it, and pulled_behind_writeback fails it by
-the rule of the pulled beat ahead of its line, because its write-back lines
-take the WBB entries in reverse order and the last one shares its index with
-the first pulled line's slot. Coverage is 100% of lines (733) and 99.4% of
-branches (335 of 337). The two branches left are the last ``else`` of two
+of the 20 in control logic (run signoff-third), the same on release 1.1's
+patched RTL and testbench (run signoff-1.1), and the same on release 1.2's
+RTL with this bench (``make ci`` on commit 44f7064, one more mutant proved
+equivalent and one set aside by the check's own rule). Release 1.2's draws
+included a skid register that never writes a pulled beat to its slot, which
+only a stop of the link shows, so d2h_stall stops D2H Data with a pulled beat
+of a later line in the skid register, and a keep rule that ignores the source
+of the line being sent, which pulled_behind_writeback fails by the rule of
+the pulled beat ahead of its line. Coverage is 100% of lines (737) and 99.4%
+of branches (340 of 342). The two branches left are the last ``else`` of two
 registers behind clock gates that open only for a load or a reset.
 
-Three mutants were set aside by the mutant check's own rule and drawn again,
-among them a GO-WritePull that sets the PULLED bit of a free WBB entry and a
-PRB free that leaves the GO bit set, which earlier runs counted as undecided
-or surviving. One more was proved equivalent. Two mutants survive, and we
-found no port sequence that shows them:
+Four mutants survive, the same as in release 1.1, and we found no port
+sequence that shows them:
 
+- a GO-WritePull that sets the PULLED bit of a free WBB entry, and a PRB free
+  that leaves the GO bit set: both bits are read only together with the
+  entry's valid bit, and the next allocate clears them in the edge that sets
+  it;
 - the GO event register without its reset: it loads the H2D Rsp port every
   cycle, which is idle while the core is in reset, so it is 0 before any
   entry leaves reset;
