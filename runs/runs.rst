@@ -182,12 +182,12 @@ figures of the last recorded sign-off run.
      - not run
      - not run
    * - `trial-1.2 <trial-1.2.rst>`_
-     - 108b631
-     - routed and repaired, not signed off (1,807 hold buffers at the tree, 2,749 after routing)
-     - +15.3 (flow report after the repair round)
+     - e32ccac
+     - routed and repaired, not signed off (1,286 hold buffers at the tree, 2,083 after routing)
+     - +23.2 (flow report after the repair round)
      - 0
-     - +8.0
+     - +2.5
      - 0
      - 0 (router)
-     - 43,135 cells at the tree
+     - 41,690 cells at the tree
      - 27,349

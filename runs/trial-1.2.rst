@@ -3,7 +3,7 @@ trial-1.2: the data return stage through the clock tree and hold repair
 
 This trial takes the release 1.2 RTL through synthesis, placement, the clock
 tree with the early taps and timing repair, in the flow mode at SS for setup
-and at SS and FF for hold (commit 108b631, whose RTL is that of 02ab152). A
+and at SS and FF for hold (commit e32ccac, whose RTL is that of 0aef8f5). A
 placed design has ideal clocks and no hold repair, so the hold classes can only
 be seen here (design review DR-29). ``make tree-report`` writes the reports
 below from ``build/backend/7_cts.odb``, on placement parasitics. ``make`` then
@@ -37,16 +37,16 @@ Setup at SS in the functional mode at the tree, one path for each of the ten
 worst endpoints (``tree_worst.rpt``)::
 
        slack  startpoint                          endpoint
-       -33.4  u_conflict.g_wbb[9].taken_q/QN      u_dirty.slot_index_q[0]/D
-        -3.9  wbb_index[4]                        u_conflict.wbb_ready_q/D
-        17.6  pull_ready                          u_resp.released_q[2]/D
-        18.7  upd_data[45]                        u_dirty.slot_index_q[1]/D
-        19.7  u_dirty.line_index[0]/QN            u_dirty.u_staging.u_macro/addr_in[0]
-        31.3  u_core_reset.reset_q/QN             wbb_ready
-        34.5  wbb_index[4]                        u_resp.credit_ok_q/D
-        34.8  pull_ready                          u_resp.released_q[1]/D
-        35.0  upd_data[45]                        u_dirty.slot_avail_q/D
-        35.4  upd_data[45]                        u_dirty.slot_index_q[2]/D
+         5.0  upd_data[42]                        u_conflict.wbb_ready_q/D
+        17.9  wbb_index[0]                        u_resp.credit_ok_q/D
+        24.1  upd_data[42]                        u_dirty.slot_index_q[1]/D
+        29.4  upd_data[40]                        u_dirty.slot_index_q[0]/D
+        33.4  wbb_index[0]                        u_resp.used_q[1]/D
+        36.3  wbb_index[0]                        u_resp.used_q[2]/D
+        37.2  wbb_index[0]                        u_queue.write_slot_q[15]/D
+        38.7  wbb_index[0]                        u_queue.ready_q/D
+        42.1  u_core_reset.reset_q/QN             cdat_ready
+        43.2  wbb_index[0]                        u_queue.write_slot_q[10]/D
 
 The class from ``cdat_beat`` is gone. The worst path from each data return
 input now ends at the input stage, at the output entries or at the WBB ready
@@ -59,28 +59,29 @@ register:
      - Endpoint
      - Slack (ps)
    * - ``cdat_valid``
-     - ``u_dirty.u_return.stage_data[6]``
-     - +70.3
+     - ``u_dirty.u_return.stage_data[14]``
+     - +64.0
    * - ``cdat_kind``
      - ``u_conflict.wbb_ready_q``
-     - +223.0
+     - +205.3
    * - ``cdat_index``
-     - ``u_dirty.u_return.stage_index[3]``
-     - +239.8
+     - ``u_dirty.u_return.stage_index[2]``
+     - +233.4
    * - ``cdat_beat``
      - ``u_dirty.u_return.stage_beat``
-     - +242.1
+     - +240.5
    * - ``cdat_data``
-     - ``u_dirty.u_return.stage_data[159]``
-     - +230.5
+     - ``u_dirty.u_return.stage_data[104]``
+     - +197.3
    * - ``d2h_dat_ready``
-     - ``u_dirty.u_output.head_uqid[5]``
-     - +39.4
+     - ``u_dirty.u_output.head_data[59]``
+     - +113.3
 
-The two negative paths end at the slot search and the WBB ready register, in
-the decision cycle, and the repair round after routing closes them: the flow's
-report after it reads +15.3 ps of setup and +8.0 ps of hold in the core clock.
-The worst hold at FF at the tree is +6.1 ps, from ``h2d_req_data``.
+The worst class is now the decision-cycle compare from the cache ports
+(``upd_data``, ``wbb_index``, 590 ps budget), which is not among the ten
+worst paths of release 1.0's sign-off (run signoff-fifth). The flow's report
+after the repair round reads +23.2 ps of setup and +2.5 ps of hold in the core
+clock. The worst hold at FF at the tree is +7.1 ps, on a scan hop.
 
 Clock taps
 ----------
@@ -97,32 +98,34 @@ Mean early arrival at FF and late arrival at SS of the clock pins
      - SS (ps)
    * - other registers
      - 6,926
-     - 211.0
-     - 411.6
+     - 208.4
+     - 404.6
    * - input stage and skid register
      - 530
-     - 183.5
-     - 339.0
+     - 186.5
+     - 341.6
    * - D2H Data output entries
      - 552
-     - 202.7
-     - 373.5
+     - 196.3
+     - 359.7
    * - tag macros
      - 16
-     - 183.0 to 195.6
-     - 339.7 to 387.1
+     - 185.4 to 193.7
+     - 356.0 to 379.4
    * - staging macro
      - 1
-     - 165.5
-     - 299.7
+     - 167.7
+     - 302.4
    * - write-back macro
      - 1
-     - 174.8
-     - 326.2
+     - 163.5
+     - 296.7
 
-The stage is 27.5 ps ahead of the other registers at FF and the output entries
-8.3 ps, against targets of 25 and 6. At SS the stage is 73 ps ahead, more than
-two tree segments, because its sub-tree has three levels of its own.
+The stage is 21.9 ps ahead of the other registers at FF and the output
+entries 12.1 ps, against targets of 25 and 6: each tap moves the others, and
+the last choice is within one delay buffer of its target. At SS the stage is
+63 ps ahead, nearly two tree segments, because its sub-tree has three levels
+of its own.
 
 Hold cells by class
 -------------------
@@ -146,44 +149,43 @@ D2H Data registers.
    * - data return
      - 2,649
      - 3,036
-     - 305
-     - 591
+     - 188
+     - 543
    * - SRAM inputs
      - 202
      - 289
-     - 0
-     - 0
+     - 7
+     - 7
    * - other ports
      - 685
      - 848
-     - 1,151
-     - 1,509
+     - 760
+     - 960
    * - scan
      - 184
      - 354
-     - 227
-     - 376
+     - 238
+     - 391
    * - other
      - 81
      - 285
-     - 124
-     - 273
+     - 93
+     - 182
    * - total
      - 3,801
      - 4,812
-     - 1,807
-     - 2,749
+     - 1,286
+     - 2,083
 
 Release 1.2's targets are at most 600 on data return and SRAM inputs together,
-and at most 2,200 in all. After routing the trial has 591 and 2,749: the data
-return is just inside its target, and the total is 549 over. Almost all of
-the buffers added after the tree come from the repair at global route, where
-the router pads every endpoint that meets hold by a narrow margin against
-coupling and variation (tools/README.rst), and most of them land on paths from
-the other input ports. Global routing ended with no overflow and detailed
-routing with no violation. Of the 591 data return buffers, 175 are on
-the stage's data inputs, 213 on the ``d2h_dat_`` outputs and 96 on the stage's
-hops into the data macros.
+and at most 2,200 in all. After routing the trial has 550 and 2,083, inside
+both. The figures move a lot with the RTL, though: the same taps on the RTL of
+02ab152, one change earlier, gave 591 and 2,749 after routing (form 14 below),
+so step 2 must meet the targets with margin. Almost all of the buffers added
+after the tree come from the repair at global route, where the router pads
+every endpoint that meets hold by a narrow margin against coupling and
+variation (1,557 endpoints, 796 buffers; tools/README.rst). Global routing
+ended with no overflow and detailed routing with no violation.
 
 Taps that were tried
 --------------------
@@ -269,10 +271,15 @@ the flow mode at the tree, with its 10 ps repair margin.
      - 1,811 (routed 2,839)
      - +13.6
    * - 14
-     - as 13, the output entries on a tap of their own (adopted)
+     - as 13, the output entries on a tap of their own
      - 305 + 0 (routed 591 + 0)
      - 1,807 (routed 2,749)
      - -36.1 (routed +15.3)
+   * - 15
+     - as 14, RTL of 0aef8f5 (the figures of this record)
+     - 188 + 7 (routed 543 + 7)
+     - 1,286 (routed 2,083)
+     - +5.4 (routed +23.2)
 
 Release 1.0 at the same stage: 2,851 and 3,801, setup +2.6 ps.
 
@@ -310,7 +317,8 @@ With the output entries at the mean (form 4), the ``d2h_dat_`` outputs kept
 3 ps with the group 6 ps early. So the stage wants about 17 ps of advance at FF
 and the output entries at most about 23 ps, and the repair after routing pads
 anything left within a few picoseconds of its margin. Two taps, 25 and 6 ps
-ahead, bring the routed data return class to 591.
+ahead, bring the routed data return class to 591 and 543 on the last two
+RTLs.
 
 Not run
 -------
@@ -319,4 +327,4 @@ The trial is not signed off: the routed database has had no sign-off
 extraction, timing, DRC or power run. The shift mode was repaired for hold
 but is not in the reports above. The setup figures of forms 2 to 4 and 9 were
 overwritten by the next form and are not kept, and forms 1 to 10 were not
-routed.
+routed. Only form 15 ran on the RTL at the head of this work.

@@ -26,8 +26,8 @@ return group and the memories can be clocked ahead of the other registers
 (plan, Data return stage). Its specification, write-back model, RTL and
 testbench have landed, and a trial through the clock tree and hold repair
 shows no port path into a memory, no setup path from `cdat_beat` among the
-worst, and 1,807 hold buffers at that stage against release 1.0's 3,801; routed
-and repaired, it holds 2,749, of which 591 are on the data return and none on
+worst, and 1,286 hold buffers at that stage against release 1.0's 3,801; routed
+and repaired, it holds 2,083, of which 543 are on the data return and 7 on
 memory inputs (run trial-1.2). The layout, the clock schedule and the sign-off of release 1.2
 are the next step. The figures below are release 1.1's (commit 78f2dcd, run
 signoff-1.1); release 1.0's are in run signoff-fifth (commit 1e8c552). The
@@ -51,10 +51,10 @@ Views).
 Open and known:
 
 - release 1.2 is not signed off: its trial database, routed and repaired,
-  has 2,749 hold buffers, 549 over release 1.2's target of 2,200, most of the
-  growth on paths from the other input ports in the router's hold padding
-  after global route, and its data return class of 591 is just inside the
-  target of 600 (run trial-1.2);
+  meets release 1.2's hold buffer targets (2,083 against 2,200, and 550 on the
+  data return and memory inputs against 600), but the same taps on the RTL one
+  change earlier gave 2,749 and 591, so the margin is not yet known (run
+  trial-1.2);
 - release 1.1's setup at SS is +8.8 ps, on port budget paths from
   `cdat_beat`, and its hold at FF +5.9 ps (run signoff-1.1);
 - four mutants survive inside the bars, each with the reason no port
