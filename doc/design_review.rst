@@ -8,8 +8,9 @@ found in the released RTL, ECO-2 to ECO-4 are the places where the same kind
 of race was looked for and cannot occur, and E-2 to E-5 and F-2 to F-5 came
 from two reviews of the rule that release 1.1 adds for it. DR-18 to DR-29
 are the review of the release 1.2 plan, G-1 to G-7 a review of the release
-1.2 specification and plan before the RTL, and M-2 the write-back model of
-release 1.2. The fixes
+1.2 specification and plan before the RTL, M-2 the write-back model of
+release 1.2, and T-1 to T-3 the revised testbench on the release 1.2 RTL. The
+fixes
 are in the design plan and in the Interface document. Tests are testbench runs
 (``+test=NAME``), the message and pipeline models, and flow runs, named as in
 their run records. A run marked "to be run" has not run yet, and a directed test
@@ -467,3 +468,30 @@ marked "to be written" does not exist yet.
      - ``make model`` (release 1.2 rule passes), ``make model-races``
        (release 1.0, skid-only and late holds each find the stale row),
        run model-1.2
+   * - T-1
+     - When a line's last chunk went to the output entries from the skid
+       register or the stage, the next line made its first staging read a
+       cycle later, and D2H Data was idle for a cycle with the next chunk in
+       the block (15 cycles in two runs).
+     - medium
+     - The next line reads its chunk 0 in the cycle in which the line ahead
+       leaves, and the interface states when D2H Data may be idle.
+     - The bench's idle check in every run, ``+test=pulled_behind_writeback``
+       (figures ``pulled_behind_writeback_idle`` and ``_other_idle``)
+   * - T-2
+     - The skid register kept a pulled beat of the line being sent until the
+       output had room, however long the link stalled, so ``cdat_ready``
+       stayed low for up to 464 cycles and eviction beats waited on D2H
+       back-pressure.
+     - medium
+     - The beat waits only while at most two of the three output places are
+       taken, and goes to its slot otherwise.
+     - ``+test=d2h_stall`` (figure ``d2h_stall_skid_cycles``)
+   * - T-3
+     - A beat in the skid register matched the line being sent by index and
+       beat alone, so a write-back line of the same index held a pulled beat
+       back for a cycle.
+     - low
+     - The match also asks for a pulled line.
+     - ``+test=pulled_behind_writeback`` (the rule of a pulled beat ahead of
+       its line)
