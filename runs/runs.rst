@@ -191,3 +191,13 @@ figures of the last recorded sign-off run.
      - 0 (router)
      - 41,690 cells at the tree
      - 27,349
+   * - `hold-copies <hold-copies.rst>`_
+     - 0aef8f5 and 44f7064
+     - testbench on the RTL and on copies with a wrong hold or no keep rule
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
