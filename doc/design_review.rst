@@ -409,9 +409,9 @@ marked "to be written" does not exist yet.
        is read back a cycle later, and D2H Data stays idle for one cycle, so
        the line costs three cycles.
      - medium
-     - A pulled beat that the line being sent needs now or next waits in the
-       skid register or the stage instead of its slot while the output will
-       have room within a cycle, and the room rule is stated as three places.
+     - A pulled beat of the line being sent waits in the skid register or
+       the stage instead of its slot while at most two of the three output
+       places are taken, and the room rule is stated as three places.
      - ``+test=pulled_behind_writeback`` (figure
        ``pulled_behind_writeback_idle``, fails on a copy without the keep
        rule)

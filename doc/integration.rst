@@ -109,7 +109,8 @@ View               Change from release 1.1
                    entry's second beat
 ``d2h_dat_``       a pulled beat is sent two cycles after its handshake at the
                    earliest, one cycle later than before; lines keep their
-                   order, one chunk a cycle while lines wait
+                   order, and D2H Data is idle only while the next chunk
+                   has not reached the block
 LEF                to be held to the released abstract in ``handoff/``
 scan chains        longer, with 541 more registers
 ================== ==========================================================

@@ -292,9 +292,11 @@ The data return now has three parts:
   entries' load enables and the slot table. The macro output remains the
   third place, which keeps one chunk a cycle with a three-cycle loop from a
   transfer to the next read's data.
-- A pulled beat that the line being sent needs now or next is kept out of
-  the staging memory while the output will have room for it within a cycle,
-  so that the line does not pay a staging write and read (design review G-1).
+- A pulled beat of the line being sent is kept out of the staging memory
+  while at most two of the three places are taken, so that the line does not
+  pay a staging write and read (design review G-1), and the next line reads
+  its chunk 0 in the cycle in which the line ahead leaves from the stage or
+  the skid register (T-1).
 
 The placer puts the input stage and the skid register in the band over the
 data macros and at the top of their channels, near the ``cdat_`` pins, and the
@@ -1030,11 +1032,10 @@ inside the hold, in ten runs on the first copy and nine on the second. Most
 of them are frees posted with beat 1 and taken inside the hold of their own
 entry's beat 0 or beat 1.
 
-The interface document says that with ``d2h_dat_ready`` held high the output
-sends one chunk every cycle while lines wait. A line whose next beat has not
-arrived cannot be sent, so the bench checks the rule in this form: a cycle
-with ``d2h_dat_ready`` high and no transfer fails when the next chunk in line
-order is in the block. A pulled chunk is in the block from C+2 of its beat,
+The interface document says that with ``d2h_dat_ready`` held high D2H Data is
+idle only while the next chunk in line order is not yet in the block, and the
+bench checks the rule in this form: a cycle with ``d2h_dat_ready`` high and no
+transfer fails when the next chunk in line order is in the block. A pulled chunk is in the block from C+2 of its beat,
 as the interface document gives for its earliest transfer, and chunk 1 of a
 write-back line from the cycle after chunk 0, because both of its rows are
 in the write-back memory from the decision on. A cycle in which a write-back
