@@ -1086,7 +1086,9 @@ The mutant check catches 27 of the 30 mutants drawn over all modules and 19
 of the 20 in control logic (run signoff-third), the same on release 1.1's
 patched RTL and testbench (run signoff-1.1), and the same on release 1.2's
 RTL with this bench (``make ci`` on commit 44f7064, one more mutant proved
-equivalent and one set aside by the check's own rule). Release 1.2's draws
+equivalent and one set aside by the check's own rule). On commit 36c2172 the
+check set two aside and caught 28 of 30, with the same survivors less the
+PULLED bit. Release 1.2's draws
 included a skid register that never writes a pulled beat to its slot, which
 only a stop of the link shows, so d2h_stall stops D2H Data with a pulled beat
 of a later line in the skid register, and a keep rule that ignores the source

@@ -57,8 +57,9 @@ Open and known:
   trial-1.2);
 - release 1.1's setup at SS is +8.8 ps, on port budget paths from
   `cdat_beat`, and its hold at FF +5.9 ps (run signoff-1.1);
-- four mutants survive inside the bars, each with the reason no port
-  sequence shows it (plan, Verification);
+- mutants survive inside the bars (27 or 28 of 30 and 19 of 20 caught,
+  as the check's draw sets mutants aside), each of the same four as in release
+  1.1, with the reason no port sequence shows it (plan, Verification);
 - when an eviction beat waits in the input stage behind the skid register's
   beat, the end of its hold is not visible at the ports, and the testbench
   checks only its first two cycles there (design review G-2);
