@@ -28,8 +28,8 @@ testbench have landed, and a trial through the clock tree and hold repair
 shows no port path into a memory, no setup path from `cdat_beat` among the
 worst, and 1,286 hold buffers at that stage against release 1.0's 3,801; routed
 and repaired, it holds 2,083, of which 543 are on the data return and 7 on
-memory inputs (run trial-1.2). The layout, the clock schedule and the sign-off of release 1.2
-are the next step. The figures below are release 1.1's (commit 78f2dcd, run
+memory inputs (run trial-1.2). The layout, the clock schedule and the
+sign-off of release 1.2 are the next step. The figures below are release 1.1's (commit 78f2dcd, run
 signoff-1.1); release 1.0's are in run signoff-fifth (commit 1e8c552). The
 four flow tools and their notes are in [tools/](tools/README.rst).
 
@@ -46,7 +46,7 @@ Each release rebuilds and signs off from a clean checkout of its commit with
 
 Release 1.1's LEF, which is byte-equal to release 1.0's, is kept as the
 block's released abstract in `handoff/otoro_srg.lef` (integration notes,
-Views).
+Released abstract).
 
 Open and known:
 
@@ -63,6 +63,10 @@ Open and known:
 - when an eviction beat waits in the input stage behind the skid register's
   beat, the end of its hold is not visible at the ports, and the testbench
   checks only its first two cycles there (design review G-2);
+- the skid register may keep a pulled beat of the line being sent while both
+  D2H Data output entries are full and the memory output is free, so
+  `cdat_ready` can wait some cycles on a stalled link (17 seen, plan,
+  Verification);
 - the data memories must keep their output on a write, which the kit's views
   do not state (design review E-5; no directed case yet);
 - the equivalence job takes the reference's x constants as don't-care, for
