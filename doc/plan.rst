@@ -953,7 +953,9 @@ C+1 and C+2.
      - Not checked.
      - A pulled beat of a line at least four chunks back leaves the skid
        register within eight cycles of a stop, because at most three chunks
-       are read without a transfer (d2h_stall).
+       are read without a transfer (d2h_stall). A beat of the line being
+       sent may stay through a stop while the memory output is free, as the
+       interface allows, and skid_pulled saw one stay 17 cycles.
    * - Pulled line behind a write-back line
      - Not checked.
      - With ``d2h_dat_ready`` high, a pulled line whose beat 0 is taken two
