@@ -955,7 +955,8 @@ C+1 and C+2.
        register within eight cycles of a stop, because at most three chunks
        are read without a transfer (d2h_stall). A beat of the line being
        sent may stay through a stop while the memory output is free, as the
-       interface allows, and skid_pulled saw one stay 17 cycles.
+       interface allows: skid_pulled saw one stay 17 cycles on the RTL
+       before the early read of commit 0aef8f5.
    * - Pulled line behind a write-back line
      - Not checked.
      - With ``d2h_dat_ready`` high, a pulled line whose beat 0 is taken two

@@ -65,7 +65,8 @@ Open and known:
   checks only its first two cycles there (design review G-2);
 - the skid register may keep a pulled beat of the line being sent while both
   D2H Data output entries are full and the memory output is free, so
-  `cdat_ready` can wait some cycles on a stalled link (17 seen, plan,
+  `cdat_ready` can wait some cycles on a stalled link (17 seen before the
+  last RTL change, plan,
   Verification);
 - the data memories must keep their output on a write, which the kit's views
   do not state (design review E-5; no directed case yet);
