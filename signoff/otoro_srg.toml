@@ -105,3 +105,34 @@ names = [
   "h2d_rsp_data[11]"
 ]
 reason = "reserved bits of the H2D Req beat, and RspData bits above the GO cache state, which the specification leaves unused"
+
+# RELEASE GOALS
+# Release 1.2 keeps release 1.0's hold figures and adds setup margin at the ports.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.020
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.0059
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.0059
+
+[[goal]]
+figure = "hold_slack_func_SS_ns"
+min = 0.0087
+
+[[goal]]
+figure = "hold_slack_shift_SS_ns"
+min = 0.0087
+
+[[goal]]
+figure = "bench_dirty_rate_permille"
+min = 1000
+
+# The abstract is unchanged since release 1.1.
+[[rebuilt]]
+built = "build/handoff/otoro_srg.lef"
+committed = "handoff/otoro_srg.lef"
