@@ -15,3 +15,10 @@ proc repair_design_with_case_ports {} {
 proc report_scene_delay_checks {scene file} {
   report_check_types -max_delay -min_delay -corner $scene -digits 1 >> $file
 }
+
+# Hold repair that pads only the ends under the margin. Without -hold_missed_only the
+# router also pads ends that meet the margin narrowly, which took 954 buffers for 64
+# failing ends on the routed database.
+proc repair_hold_ends {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+}
