@@ -66,6 +66,15 @@ proc add_shift_mode {} {
   set_mode flow
 }
 
+# The port budgets count from the register nearest the mean clock arrival, which
+# sign-off picks once its parasitics are read. Each stage reads the constraints again
+# after its own parasitics, so that the budgets it repairs against are sign-off's.
+proc reread_constraints {} {
+  read_mode_constraints flow
+  read_mode_constraints shift shift
+  set_mode flow
+}
+
 # Clock nets above the leaves reach no register or macro clock pin. A net into clock gates
 # alone is one of them, although the router counts the clock pin of a gate as a leaf.
 proc clock_trunk_nets {} {
@@ -171,4 +180,78 @@ proc mean_latency {pins} {
     set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
   }
   return [expr {$sum / [llength $pins]}]
+}
+
+# HOLD REPAIR
+# Hold repair may use the kit's hold buffers, which the don't-use list bars from every
+# other step (settings: hold_cells). The slow corner's hold uncertainty is raised by
+# hold_extra_slow for the call only, because sign-off asks more hold slack at SS than
+# at FF. Afterwards a hold buffer that drives more than one pin, a pin that is not a
+# register's data pin or another hold cell, or a memory pin, becomes a BUFx2.
+proc repair_hold {margin} {
+  global hold_cells hold_extra_slow hold_cell_fallback
+  foreach mode {flow shift} {
+    set_mode $mode
+    set_clock_uncertainty -hold [expr {10.0 + $hold_extra_slow}] [get_clocks {core_clk fab_clk}]
+  }
+  set_mode flow
+  set hold_lib_cells [get_lib_cells [lmap cell $hold_cells {string cat */ $cell}]]
+  unset_dont_use $hold_lib_cells
+  repair_hold_ends $margin
+  set_dont_use $hold_lib_cells
+
+  set fallback [[ord::get_db] findMaster $hold_cell_fallback]
+  set kept 0
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $hold_cells [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    if {[hold_cell_load_ok $inst]} {
+      incr kept
+    } else {
+      $inst swapMaster $fallback
+      incr swapped
+    }
+  }
+  puts "Hold cells after repair: $kept on light loads, $swapped swapped to $hold_cell_fallback"
+
+  # The swapped cells are faster, so the ends behind them are repaired again without
+  # hold buffers. The SDC's hold uncertainty of 10 ps is then restored.
+  if {$swapped} {
+    repair_hold_ends $margin
+  }
+  foreach mode {flow shift} {
+    set_mode $mode
+    set_clock_uncertainty -hold 10.0 [get_clocks {core_clk fab_clk}]
+  }
+  set_mode flow
+}
+
+# A light load is one register data pin or the input of another hold or delay buffer.
+proc hold_cell_load_ok {inst} {
+  global hold_cells hold_cell_fallback
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return 0
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    return 0
+  }
+  set load [lindex $loads 0]
+  set master [[$load getInst] getMaster]
+  if {[$master isBlock]} {
+    return 0
+  }
+  set name [$master getName]
+  if {[$master isSequential]} {
+    return [expr {[[$load getMTerm] getName] in {D SI}}]
+  }
+  return [expr {[lsearch -exact $hold_cells $name] >= 0 || $name eq $hold_cell_fallback}]
 }

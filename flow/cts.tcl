@@ -90,12 +90,13 @@ clock_tree_synthesis \
 report_cts
 
 # TREE TAPS
-# A tap is the lowest net above a leaf of the built tree from which the clock pins
-# that a buffer feeds arrive by their target, measured by the early arrival at the fast
-# corner, where hold is decided. One level of the tree is 15 to 40 ps, so delay buffers
-# between the tap and the buffer then bring the arrival up to the target. A delay
-# buffer is mostly cell delay, which the slow corner scales as it does the tree, while
-# a higher tap far from the loads would add wire, which it does not.
+# A tap is the lowest net above a leaf of the built tree from which the clock pins that
+# a buffer feeds arrive ahead of the other registers by their advance at the fast
+# corner, where hold is decided, without going further ahead at the slow corner than
+# its limit there. The slow corner's advance is two to three times the fast one's,
+# because the wire from the tap to a group's own root does not slow with the cells. One
+# level of the tree is 15 to 40 ps, so delay buffers between the tap and the buffer
+# then bring the arrival back within both.
 proc fast_arrival {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -112,10 +113,13 @@ proc slow_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
-# Mean early arrival at FF of the registers outside the early groups, which the taps
-# are measured against, because the groups' own moves would shift a mean of all
-proc other_mean {} {
-  global early_registers
+# Clock pins of the registers outside the early groups, which the taps are measured
+# against, because the groups' own moves would shift a mean of all
+proc other_pins {} {
+  global early_registers other_pin_list
+  if {[info exists other_pin_list]} {
+    return $other_pin_list
+  }
   set group_pins {}
   dict for {group registers} $early_registers {
     foreach register $registers {
@@ -128,7 +132,37 @@ proc other_mean {} {
       lappend pins $pin
     }
   }
-  return [fast_arrival $pins]
+  set other_pin_list $pins
+  return $pins
+}
+
+# Advance of the pins at the fast and the slow corner, and the worst setup slack at the
+# slow corner into the data pins where given
+proc tap_figures {pins data_pins} {
+  set others [other_pins]
+  set fast [expr {[fast_arrival $others] - [fast_arrival $pins]}]
+  set slow [expr {[slow_arrival $others] - [slow_arrival $pins]}]
+  set setup 1e9
+  if {[llength $data_pins]} {
+    set path [lindex [find_timing_paths -path_delay max -corner slow -to $data_pins -group_path_count 1] 0]
+    if {$path ne ""} {
+      set setup [get_property $path slack]
+    }
+  }
+  return [list $fast $slow $setup]
+}
+
+# Worst slew at SS on the inputs of a tap buffer and its delay buffers
+proc tap_slew {buffer} {
+  set worst 0.0
+  set names [lmap inst [[ord::get_db_block] getInsts] {$inst getName}]
+  foreach inst [list [$buffer getName] {*}[lsearch -all -inline $names clock_delay_[$buffer getName]_*] \
+      {*}[lsearch -all -inline $names clock_feed_[$buffer getName]_*]] {
+    foreach edge {slew_max_rise slew_max_fall} {
+      set worst [expr {max($worst, [get_property [get_pins $inst/A] $edge])}]
+    }
+  }
+  return $worst
 }
 
 proc connect_tap {buffer net} {
@@ -137,7 +171,55 @@ proc connect_tap {buffer net} {
   estimate_parasitics -placement
 }
 
-proc choose_tap {buffer net pins target} {
+# A tap whose driver stands further than tap_feed_distance from the buffer feeds it
+# through a row of strong buffers from beside the driver, one for each such distance
+# or part of it.
+# The tree net then carries one small pin more, and no long wire, which would slow its
+# other loads and break the clock slew limit.
+proc feed_tap {buffer net} {
+  global tap_feed_buffer tap_feed_distance
+  set block [ord::get_db_block]
+  set prefix clock_feed_[$buffer getName]
+  foreach feed [$block getInsts] {
+    if {![string match ${prefix}_* [$feed getName]]} {
+      continue
+    }
+    set output [[$feed findITerm Y] getNet]
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+      }
+    }
+    odb::dbInst_destroy $feed
+    odb::dbNet_destroy $output
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return $net
+  }
+  lassign [[$driver getInst] getLocation] x y
+  lassign [$buffer getLocation] bx by
+  set count [expr {int(ceil((abs($x - $bx) + abs($y - $by)) / double([dbu $tap_feed_distance])))}]
+  if {$count < 2} {
+    return $net
+  }
+  set master [[ord::get_db] findMaster $tap_feed_buffer]
+  for {set index 0} {$index < $count} {incr index} {
+    set feed [odb::dbInst_create $block $master ${prefix}_$index]
+    $feed setLocation [expr {round($x + ($bx - $x) * double($index) / $count)}] [expr {round($y + ($by - $y) * double($index) / $count)}]
+    $feed setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${prefix}_${index}_out]
+    $output setSigType CLOCK
+    [$feed findITerm A] connect $net
+    [$feed findITerm Y] connect $output
+    set net $output
+  }
+  return $net
+}
+
+# The limits are the advance at FF, the most advance at SS, and the least setup slack
+# at SS into the data pins.
+proc choose_tap {buffer net pins advance slow_limit {data_pins {}} {setup_floor -1e9}} {
   global tap_delay_buffer tap_tolerance tap_delay_limit
   set block [ord::get_db_block]
   set prefix clock_delay_[$buffer getName]
@@ -154,8 +236,10 @@ proc choose_tap {buffer net pins target} {
   # The walk stops at the root of the built tree, because a branch on the spine
   # would slow every register below it.
   while {1} {
-    connect_tap $buffer $net
-    if {[fast_arrival $pins] <= $target + $tap_tolerance || $net eq $::root_net} {
+    connect_tap $buffer [feed_tap $buffer $net]
+    lassign [tap_figures $pins {}] fast slow
+    puts [format "  %s on %s: ahead by %.1f ps at FF and %.1f ps at SS, slew %.1f ps" [$buffer getName] [$net getName] $fast $slow [tap_slew $buffer]]
+    if {$fast >= $advance - $tap_tolerance || $slow >= $slow_limit || $net eq $::root_net} {
       break
     }
     set driver [$net getFirstOutput]
@@ -166,9 +250,16 @@ proc choose_tap {buffer net pins target} {
   }
   set tap $net
 
+  # Delay buffers stand beside the buffer that they feed.
   set master [[ord::get_db] findMaster $tap_delay_buffer]
-  set count 0
-  while {[fast_arrival $pins] < $target - $tap_tolerance && $count < $tap_delay_limit} {
+  set net [[$buffer findITerm A] getNet]
+  set delays {}
+  while {[llength $delays] < $tap_delay_limit} {
+    lassign [tap_figures $pins $data_pins] fast slow setup
+    if {$fast <= $advance + $tap_tolerance && $slow <= $slow_limit && $setup >= $setup_floor} {
+      break
+    }
+    set count [llength $delays]
     set delay [odb::dbInst_create $block $master ${prefix}_$count]
     $delay setLocation {*}[$buffer getLocation]
     $delay setPlacementStatus PLACED
@@ -176,11 +267,15 @@ proc choose_tap {buffer net pins target} {
     $delayed setSigType CLOCK
     [$delay findITerm A] connect $net
     [$delay findITerm Y] connect $delayed
+    lappend delays $delay
     connect_tap $buffer $delayed
     set net $delayed
-    incr count
+    lassign [tap_figures $pins $data_pins] fast slow setup
+    puts [format "  %s with %d delay buffers: ahead by %.1f ps at FF and %.1f ps at SS, setup %.1f ps, slew %.1f ps" \
+      [$buffer getName] [llength $delays] $fast $slow $setup [tap_slew $buffer]]
   }
-  return [list $tap $count]
+  set count [llength $delays]
+  return [list $tap $count {*}[tap_figures $pins $data_pins]]
 }
 
 # EARLY TAPS
@@ -224,7 +319,8 @@ proc nearest_tree_leaf {x y excluded} {
       continue
     }
     foreach load [$net getITerms] {
-      if {[$load isInputSignal] && [[[$load getInst] getMaster] isSequential]} {
+      set master [[$load getInst] getMaster]
+      if {[$load isInputSignal] && [$master isSequential] && ![$master isBlock]} {
         lassign [[$driver getInst] getLocation] lx ly
         set distance [expr {abs($lx - $x) + abs($ly - $y)}]
         if {$nearest eq "" || $distance < $best} {
@@ -279,7 +375,8 @@ foreach {group patterns advance} $early_groups {
 proc choose_early_taps {} {
   global early_roots early_root_list early_registers tap_tolerance
   dict for {group entry} $early_roots {
-    lassign $entry root advance
+    lassign $entry root limits
+    lassign $limits advance slow_limit
     set pins {}
     foreach register [dict get $early_registers $group] {
       lappend pins [get_pins [$register getName]/CLK]
@@ -287,12 +384,10 @@ proc choose_early_taps {} {
     lassign [$root getLocation] x y
     set start [[[nearest_tree_leaf $x $y [subtree_nets $early_root_list]] findITerm A] getNet]
     for {set round 0} {$round < 3} {incr round} {
-      set fast_target [expr {[other_mean] - $advance}]
-      lassign [choose_tap $root $start $pins $fast_target] tap delays
-      set miss [expr {[fast_arrival $pins] - ([other_mean] - $advance)}]
-      puts [format "Early group %s: %d registers on tap %s with %d delay buffers, at FF %.1f ps for %.1f ps, at SS %.1f ps" \
-        $group [llength $pins] [$tap getName] $delays [fast_arrival $pins] [expr {[other_mean] - $advance}] [slow_arrival $pins]]
-      if {abs($miss) <= $tap_tolerance} {
+      lassign [choose_tap $root $start $pins $advance $slow_limit] tap delays fast slow
+      puts [format "Early group %s: %d registers on tap %s with %d delay buffers, ahead by %.1f ps at FF (for %.1f) and %.1f ps at SS (at most %.1f), slew %.1f ps" \
+        $group [llength $pins] [$tap getName] $delays $fast $advance $slow $slow_limit [tap_slew $root]]
+      if {$slow <= $slow_limit + $tap_tolerance && $fast <= $advance + $tap_tolerance} {
         break
       }
     }
@@ -318,12 +413,14 @@ dict for {group entry} $early_roots {
   }
 }
 
+# A macro's limit at SS is the setup slack into its data pins, which lose its advance.
 proc choose_macro_tap {macro buffer start advance} {
+  global macro_setup_floor
   set pin [get_pins [$macro getName]/clk]
-  set target [expr {[other_mean] - $advance}]
-  lassign [choose_tap $buffer $start [list $pin] $target] tap delays
-  puts [format "Macro %s on tap %s with %d delay buffers, at FF %.1f ps for %.1f ps, at SS %.1f ps" \
-    [$macro getName] [$tap getName] $delays [fast_arrival [list $pin]] $target [slow_arrival [list $pin]]]
+  set data_pins [get_pins [$macro getName]/* -filter "direction == input && name != clk"]
+  lassign [choose_tap $buffer $start [list $pin] $advance 1e9 $data_pins $macro_setup_floor] tap delays fast slow setup
+  puts [format "Macro %s on tap %s with %d delay buffers, ahead by %.1f ps at FF (for %.1f) and %.1f ps at SS, setup into it %.1f ps, slew %.1f ps" \
+    [$macro getName] [$tap getName] $delays $fast $advance $slow $setup [tap_slew $buffer]]
 }
 set macro_taps {}
 

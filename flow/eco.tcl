@@ -39,6 +39,7 @@ proc timing_summary {file} {
 }
 
 annotate_parasitics
+reread_constraints
 timing_summary $reports/eco_before.rpt
 
 # REPAIR ON EXTRACTED WIRES
@@ -46,11 +47,9 @@ set before [cell_places]
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_margin_routed
 
-# The hold margin sits just under zero, so that only real misses get buffers. Padding
-# ends that meet hold narrowly costs hundreds of cells, and their wires crowd the routed rows.
-repair_timing -hold -hold_margin -0.1
+repair_hold $hold_margin_routed
 
 # Cells that repair left alone are locked, so that legalization moves only new, resized
 # and moved ones and the routed neighbourhood stays.
@@ -88,4 +87,5 @@ write_def $::env(BACKEND_DIR)/final.def
 write_verilog $::env(BACKEND_DIR)/final.v
 
 annotate_parasitics
+reread_constraints
 timing_summary $reports/eco_after.rpt

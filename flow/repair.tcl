@@ -5,15 +5,17 @@ open_corners $::env(BACKEND_DIR)/7_2_restitch.odb
 add_shift_mode
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
+reread_constraints
 
 # TIMING REPAIR
 # Hold is repaired in both modes at both corners with 5 ps in hand for routing.
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
+repair_hold $hold_margin_tree
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+reread_constraints
 
 # CLOCK LAYERS
 # The range is given again at routing, which is where the router reads it.

@@ -8,7 +8,14 @@ read_mode_constraints func func
 define_mode_scenes func ""
 set_mode func
 set_wire_parasitics
-estimate_parasitics -placement
+
+# Sign-off's extraction of a routed database serves where TREE_SPEF_DIR names it.
+if {[info exists ::env(TREE_SPEF_DIR)] && $::env(TREE_SPEF_DIR) ne ""} {
+  read_spef -corner slow $::env(TREE_SPEF_DIR)/SS.spef
+  read_spef -corner fast $::env(TREE_SPEF_DIR)/FF.spef
+} else {
+  estimate_parasitics -placement
+}
 
 set reports $::env(TREE_REPORTS)
 file mkdir $reports

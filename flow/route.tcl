@@ -16,15 +16,19 @@ set_routing_layers -signal $signal_layers -clock M6-M7
 assign_net_layers M6-M7 [clock_trunk_nets]
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
+reread_constraints
 
 # TIMING REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+if {$hold_margin_global_route ne ""} {
+  repair_hold $hold_margin_global_route
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
+reread_constraints
 
 report_worst_slack -max -digits 1 > $reports/global_route_timing.rpt
 report_tns -max -digits 1 >> $reports/global_route_timing.rpt

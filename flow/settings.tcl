@@ -43,18 +43,25 @@ set layer_resistance_m9 8.9e-3
 set macro_power {fakeram7_256x34 1.5e-3 fakeram7_64x256 3.0e-3}
 
 # CLOCK TAPS
-# Time by which each group is clocked ahead of the other registers' mean arrival, in
-# ps of early arrival at the fast corner, where a tree segment is about 19 ps. The
-# data return input stage and skid register go furthest, because cdat_ arrives at
-# 0 ps, and the D2H Data output entries least, because d2h_dat_ leaves with 0 ps of
-# minimum delay. The data macros are clocked ahead of the stage.
+# Each early group has its advance on the other registers' mean arrival at FF, where a
+# tree segment is about 19 ps and hold is decided, and the most advance at SS, where
+# sign-off holds the registers on port paths within 59 ps of the mean. Routing added
+# about 6 ps at SS to the figures of placement. The data return input stage and skid
+# register go furthest, because cdat_ arrives at 0 ps, and the D2H Data output entries
+# least, because d2h_dat_ leaves with 0 ps of minimum delay.
 set early_groups {
-  return {u_dirty.u_return.*} 25.0
-  output {u_dirty.u_output.*} 6.0
+  return {u_dirty.u_return.*} {25.0 52.0}
+  output {u_dirty.u_output.*} {9.0 25.0}
 }
 set early_root_buffer BUFx12f_ASAP7_75t_L
+
+# The data macros are clocked ahead of the stage, so that their 50 ps of hold needs no
+# padding, as far as setup into them at SS leaves the floor below in hand.
 set macro_tap_advance {fakeram7_64x256 45.0 fakeram7_256x34 19.0}
-set tap_delay_buffer BUFx2_ASAP7_75t_L
+set macro_setup_floor 20.0
+set tap_feed_buffer BUFx12f_ASAP7_75t_L
+set tap_feed_distance 60.0
+set tap_delay_buffer BUFx4f_ASAP7_75t_L
 set tap_tolerance 3.0
 set tap_delay_limit 6
 
@@ -65,7 +72,27 @@ set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFL
 set reset_ports {core_rst_n fab_rst_n}
 set reset_sync_stages 3
 
+# HOLD REPAIR
+# The kit's hold buffers give the most delay per area at FF (HB4xp67 about 38 ps for
+# 0.102 um2, BUFx2 12 ps for 0.073 um2), but their output slows to over 100 ps at SS
+# past about 5 fF, so they serve only on light loads and never drive a memory pin.
+# Margins are in ps, at the tree, on global routes and on the routed wires, and the
+# slow corner asks hold_extra_slow more. Global routes get no hold repair, because
+# the router's estimate there padded ends that met hold once routed.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_cell_fallback BUFx2_ASAP7_75t_L
+set hold_margin_tree 5.0
+set hold_margin_global_route {}
+set hold_margin_routed 8.5
+set hold_extra_slow 2.0
+
+# SETUP REPAIR
+# The routed round aims 5 ps over the release's +20 ps at SS, for the difference
+# between the layout's extraction and sign-off's.
+set setup_margin_routed 25.0
+
 # PLACEMENT
 set place_density 0.60
 set port_buffer BUFx4_ASAP7_75t_L
+# The hold buffers (*xp*) are freed for hold repair alone (HOLD REPAIR above).
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG* DFFASRHQN* DFFL* DHL* DLL*}
