@@ -8,7 +8,8 @@ CELL_MODELS := $(wildcard tb/cells/*.sv) tb/macros/fakeram7_256x34.sv tb/macros/
 .PHONY: checks check-scan check-scan-bad check-reset check-reset-bad check-slvt check-slvt-bad \
         check-utilization check-utilization-bad report-clocks report-clocks-bad
 
-checks: check-scan check-reset check-slvt check-utilization report-clocks clock-layers check-models check-abstract
+checks: check-scan check-reset check-slvt check-utilization report-clocks clock-layers check-models check-abstract \
+  check-hold-classes check-hold-cells check-final-port-paths
 
 # SCAN SHIFT
 # $(call scan_shift_check,FOLDER,NETLIST) builds cell models from the kit's Liberty,
@@ -210,3 +211,39 @@ hold-classes:
 	  $(LAYOUT_TOOL) scripts/hold_classes.tcl > $(TREE_REPORTS)/hold_classes.log 2>&1 \
 	  || { sed -n '/^class/,$$p' $(TREE_REPORTS)/hold_classes.log; exit 1; }
 	sed -n '/^class/,$$p' $(TREE_REPORTS)/hold_classes.log
+
+# HOLD BUFFERS AND PORT PATHS OF THE FINAL DATABASE
+# The release bounds the hold buffers on the data return and SRAM inputs together,
+# and in all classes.
+FINAL_DATABASE := $(BACKEND_DIR)/10_eco.odb
+HOLD_LIMIT_RETURN_SRAM := 600
+HOLD_LIMIT_TOTAL := 2200
+
+.PHONY: check-hold-classes check-hold-classes-bad check-hold-cells check-hold-cells-bad check-final-port-paths
+
+check-hold-classes: $(FINAL_DATABASE)
+	$(MAKE) --no-print-directory hold-classes TREE_DATABASE=$(FINAL_DATABASE) TREE_REPORTS=$(CHECKS_DIR)/hold \
+	  HOLD_MAX_RETURN_SRAM=$(HOLD_LIMIT_RETURN_SRAM) HOLD_MAX_TOTAL=$(HOLD_LIMIT_TOTAL)
+
+# A bound of 100 buffers in all lies below the design's figure.
+check-hold-classes-bad: $(FINAL_DATABASE)
+	$(MAKE) --no-print-directory hold-classes TREE_DATABASE=$(FINAL_DATABASE) TREE_REPORTS=$(CHECKS_DIR)/hold-bad \
+	  HOLD_MAX_RETURN_SRAM=$(HOLD_LIMIT_RETURN_SRAM) HOLD_MAX_TOTAL=100
+
+check-hold-cells: $(FINAL_DATABASE)
+	mkdir -p $(CHECKS_DIR)
+	$(TREE_ENV) HOLD_CELL_DATABASE=$(FINAL_DATABASE) $(LAYOUT_TOOL) scripts/check_hold_cells.tcl \
+	  > $(CHECKS_DIR)/hold_cells.log 2>&1 || { tail -1 $(CHECKS_DIR)/hold_cells.log; exit 1; }
+	tail -1 $(CHECKS_DIR)/hold_cells.log
+
+# The buffer before a data macro's write data pin becomes a hold buffer.
+check-hold-cells-bad: $(FINAL_DATABASE)
+	mkdir -p $(CHECKS_DIR)
+	$(TREE_ENV) HOLD_CELL_DATABASE=$(FINAL_DATABASE) HOLD_CELL_BAD_DATABASE=$(CHECKS_DIR)/hold_cells_bad.odb \
+	  $(LAYOUT_TOOL) tests/cases/hold_cell_on_memory.tcl > $(CHECKS_DIR)/hold_cells_bad.log 2>&1
+	! $(TREE_ENV) HOLD_CELL_DATABASE=$(CHECKS_DIR)/hold_cells_bad.odb $(LAYOUT_TOOL) scripts/check_hold_cells.tcl \
+	  > $(CHECKS_DIR)/hold_cells_bad_check.log 2>&1
+	tail -1 $(CHECKS_DIR)/hold_cells_bad_check.log
+
+check-final-port-paths: $(FINAL_DATABASE)
+	$(MAKE) --no-print-directory check-port-paths TREE_DATABASE=$(FINAL_DATABASE)
