@@ -9,8 +9,9 @@ of race was looked for and cannot occur, and E-2 to E-5 and F-2 to F-5 came
 from two reviews of the rule that release 1.1 adds for it. DR-18 to DR-29
 are the review of the release 1.2 plan, G-1 to G-7 a review of the release
 1.2 specification and plan before the RTL, M-2 the write-back model of
-release 1.2, and T-1 to T-3 the revised testbench on the release 1.2 RTL. The
-fixes
+release 1.2, T-1 to T-3 the revised testbench on the release 1.2 RTL, and
+L-1 to L-4 the layout of release 1.2. DR-19 and DR-21 from the plan's review
+were taken up in that layout. The fixes
 are in the design plan and in the Interface document. Tests are testbench runs
 (``+test=NAME``), the message and pipeline models, and flow runs, named as in
 their run records. A run marked "to be run" has not run yet, and a directed test
@@ -356,6 +357,22 @@ marked "to be written" does not exist yet.
      - high
      - Each tap is chosen by timing it at both corners.
      - Run trial-1.2 (each tap with its arrival at FF and SS)
+   * - DR-19
+     - The hold cell with the most delay per area at FF, HB4xp67, passes the
+       100 ps transition limit at SS on an SRAM pin and its wire.
+     - high
+     - The kit's hold buffers are freed for hold repair alone and kept to one
+       register data pin or another delay cell; anything else, a memory pin
+       included, gets a BUFx2.
+     - ``make check-hold-cells`` (``check-hold-cells-bad`` fails), the
+       sign-off's electrical check
+   * - DR-21
+     - Timing goals equal to release 1.0's figures fail on routing noise.
+     - medium
+     - The repair margins are derived from the goals and from the spread
+       between the layout's extraction and sign-off's (plan, Hold repair),
+       and setup is aimed at 25 ps.
+     - Run layout-1.2, the goals of the sign-off configuration
    * - DR-22
      - A WBB free and re-allocate can overtake an eviction beat that waits in
        the skid register.
@@ -495,3 +512,32 @@ marked "to be written" does not exist yet.
      - The match also asks for a pulled line.
      - ``+test=pulled_behind_writeback`` (the rule of a pulled beat ahead of
        its line)
+   * - L-1
+     - The trial's taps hung the group roots and the memory clock buffers on
+       the root net over 113 to 154 um of wire. Routed, the clock slew there
+       read 80 to 85 ps, and the stage stood 62.0 ps ahead of the mean at SS
+       against the 58.8 ps window.
+     - high
+     - Each tap has a limit at SS as well as its advance at FF, and a far tap
+       feeds its buffer through BUFx12f repeaters every 60 um.
+     - Run layout-1.2 (sign-off clocks check, 62.0 then 35.1 ps of port
+       skew)
+   * - L-2
+     - The tap walk took a memory's clock buffer for a tree leaf, so the
+       stage's tap climbed a memory's delay chain.
+     - medium
+     - A macro is no tree leaf in the walk.
+     - Run layout-1.2 (tap log)
+   * - L-3
+     - Hold repair with a positive margin also padded ends that met it
+       narrowly: 954 buffers for 64 failing ends on the routed database.
+     - medium
+     - Each round pads only the ends under its margin.
+     - Run layout-1.2 (hold cells by class, 2,316 then 1,162)
+   * - L-4
+     - The layout read the port budgets before its parasitics, so it took
+       another register as the mean arrival's reference than sign-off does,
+       and read a port setup path 19 ps better than sign-off.
+     - medium
+     - Every stage reads the constraints again after its parasitics.
+     - Run layout-1.2 (``wbb_index[1]`` to ``u_resp.credit_ok_q``)

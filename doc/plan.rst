@@ -314,46 +314,82 @@ release 1.1 relied on a row 3 pin refusing a new request (design review F-2).
 Clock schedule
 ~~~~~~~~~~~~~~
 
-The input stage and the skid register (530 registers) hang on one early tap,
-25 ps ahead of the other registers' mean arrival at FF, and the two output
-entries (552) on another, 6 ps ahead. The two data macros are clocked 45 ps
-ahead, 20 ps ahead of the stage, and the tag macros, whose inputs all start at
-registers, 19 ps ahead as a first cut. A tree segment is about 19 ps at FF and
-35 ps at SS. Removing one also removes common-path credit, so each tap is
-measured where hold is decided, at FF, and read at SS too (design review
-DR-18). The plan first gave the stage, the skid register and the output
-entries one shared tap (DR-28). The trial found no advance that suits both
-ends of that group, so the output entries got a tap of their own (run
-trial-1.2).
+The input stage and the skid register (530 registers) hang on one early tap
+and the two output entries (552) on another. The data macros and the tag
+macros each have a clock buffer of their own on a tap chosen the same way. A
+tree segment is about 19 ps at FF and 35 ps at SS, and an advance made by
+leaving segments out grows two to two and a half times from FF to SS, more
+than the tree's own latency (1.95 times), because part of the tap's path is
+wire. Each tap is therefore held to two figures: an advance at FF, where hold
+is decided, and a limit at SS, where the port register window (59 ps of the
+mean at every corner) or the setup into the macro pins binds.
 
-Each early group gets a sub-tree of its own, built by the tree builder under
-one root buffer, so the main tree sees one load more. The root's tap, and
-each macro buffer's, is the lowest net above the nearest leaf of the main tree
-from which the clock pins that it feeds arrive by their target at FF, and
-delay buffers after it bring them up to the target. A delay buffer is mostly
-cell delay, which the slow corner scales as it does the tree, while a higher
-tap far from its loads would add wire, which it does not. The walk stops at
-the root of the built tree. Every tap slows the nets that it hangs on, so the
-taps are chosen again once all of them load the tree, the groups last. The
-port budget reference is the register nearest the mean arrival at every
-corner, which the early groups move about 2 ps earlier.
+The schedule as built (commit 2b1efa8, routed, on sign-off's parasitics,
+against the mean of all registers):
 
-The minimum delay of 0 ps on both the ``cdat_`` inputs and the ``d2h_dat_``
-outputs bounds the group's advance from both sides at FF:
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 12 12 24
 
-- A ``cdat_`` pin reaches the stage through the port buffer and the load mux
-  (about 25 ps at FF). Against 10 ps of uncertainty, the register's hold and
-  the early and late derates on the two clock paths, the stage needs about
-  17 ps of advance with the 5 ps repair margin.
-- The output entries drive ``d2h_dat_`` through an inverter and the port
-  buffer. At the mean these outputs keep 28 ps of hold at FF (run
-  trial-1.2), so the entries can be at most about 23 ps ahead.
+   * - Clock pins
+     - Tap
+     - FF (ps)
+     - SS (ps)
+     - Held to
+   * - input stage and skid register
+     - root net, feed, one delay buffer
+     - 17.3 ahead
+     - 41.0 ahead
+     - 25 ps at FF at most, 52 ps at SS over the other registers at most
+   * - output entries
+     - root net, feed, two delay buffers
+     - 6.0 ahead
+     - 17.3 ahead
+     - 9 ps at FF, 25 ps at SS at most
+   * - write-back and staging macros
+     - root net, feed, up to two delay buffers
+     - 38.5 ahead
+     - 85.5 ahead
+     - 45 ps at FF, setup into the macro at SS at least 20 ps
+   * - tag macros
+     - nets above their nearest leaves, up to four delay buffers
+     - 10.1 behind to 19.7 ahead
+     - 13.3 behind to 47.7 ahead
+     - 19 ps at FF, setup into the macro at SS at least 20 ps
 
-The window from 17 to 23 ps is too narrow for one tap once routing and the
-repair after it add their own margin: with one tap the trial's routed
-database had 1,178 hold buffers on the data return, with two taps 591 (run
-trial-1.2). The hop from the stage to the output entries then loses 19 ps of
-hold, which the mux between them covers at most pins.
+SS figures here are the layout's, with the slow corner's aging on cell
+delays. Sign-off reads the clock arrivals without it, about 8% less, and
+measured 35.1 ps of port skew at SS on a build with the stage 16 ps ahead at
+FF (run layout-1.2).
+
+The taps are found by a walk. Each early group gets a sub-tree of its own,
+built by the tree builder under one root buffer at the group's centre, so
+the main tree sees one load more. The walk starts at the net above the
+nearest leaf of the main tree and climbs towards the root until the advance
+at FF reaches its target or the advance at SS reaches its limit. Where the
+tap's driver stands more than 60 um from the buffer that it feeds, a row of
+BUFx12f repeaters, one for each 60 um, carries the clock from beside the
+driver, so that no tree net carries a long branch. Delay buffers (BUFx4f)
+beside the fed buffer then bring both figures inside their bounds. The walk
+stops at the root of the built tree. Every tap slows the nets that it hangs
+on, so the taps are chosen again once all of them load the tree, the groups
+last. The port budget reference is the register nearest the mean arrival at
+every corner.
+
+The stage takes the largest advance that the window allows. At FF it would
+need about 21 ps to meet the repair's margin on the ``cdat_`` pins without a
+hold buffer, and 25 ps without delay buffers puts it 58 ps ahead at SS, over
+the window once routed. With one delay buffer the ``cdat_`` pins to the
+stage take 136 hold cells, each on one data pin of the stage. The output entries
+stay close to the mean, so that the ``d2h_dat_`` outputs, which leave with
+0 ps of minimum delay, need no padding at SS, and the hop from the stage to
+the entries loses 11 ps of hold at FF, which the mux between them covers.
+
+An earlier form of the taps, run trial-1.2's, aimed at FF alone and hung the
+group roots and the memory clock buffers on the root net over 113 to 154 um
+of wire. Routed, those wires read 80 to 85 ps of clock slew (limit 60 ps), the
+stage was 62.0 ps ahead of the mean at SS and the sign-off clocks check
+failed on 243 of 3,230 port registers (run layout-1.2).
 
 Paths of the schedule, at SS for setup and FF for hold:
 
@@ -366,7 +402,7 @@ Paths of the schedule, at SS for setup and FF for hold:
      - Hold (FF)
    * - ``cdat_`` pins to the stage
      - 476 ps budget less the group's advance, for wire and a buffer
-     - needs about 17 ps of advance, as above
+     - 17 ps of advance and one hold cell on 136 data pins, as above
    * - stage and skid register to the data macro pins
      - one period less a segment, 35 ps of uncertainty, about 65 ps of
        clock to output and 60 ps of macro setup (55 ps derated): about
@@ -379,16 +415,96 @@ Paths of the schedule, at SS for setup and FF for hold:
      - ample, from the macro's read
    * - stage to skid register and output entries
      - one period, for a mux
-     - same tap, as for any register pair
+     - same tap for the skid register; the entries 11 ps behind, which the
+       mux covers
    * - output entries to ``d2h_dat_`` pins
      - 606 ps budget plus the advance
-     - bounds the advance, as above
+     - bounds the advance at SS, as above
    * - ``d2h_dat_ready`` to the entries' load enables
      - 646 ps budget less the advance, for a buffer tree to 552 enables
      - 0 ps input against an early clock
    * - ``cdat_valid`` and ``cdat_kind`` to the ``wbb_ready`` register
      - 476 ps budget, for two gates and about 100 um of wire
      - mean clock, so the repair margin of port paths applies
+
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired three times: after the tree on placement wires, not on
+global routes, and on the routed wires. The release keeps release 1.0's hold
+figures, at least +5.9 ps at FF and +8.7 ps at SS in both modes, as sign-off
+reads them.
+
+The routed round sets the margin. On the routed trial database, each end's
+hold slack on the layout's extraction was compared with the same end on
+sign-off's parasitics (``scripts/hold_spread.tcl``). Sign-off read at most
+2.5 ps less at FF (one end in 20 read 1.2 ps less or more) and at most
+1.5 ps less at SS. The routed round therefore pads every end under 8.5 ps
+(5.9 + 2.5), and the slow corner asks 2 ps more (8.7 + 1.5, rounded up). The
+round touches only the ends under the margin. Without that restriction the
+router padded 954 buffers for 64 failing ends (run layout-1.2).
+
+The tree round pads to 5 ps. Routing moves hold up, so after it only 53 ends
+were under 9 ps at FF. Global routes get no hold repair. On one database,
+with and without it, sign-off read the same hold at FF (+10.9 ps) and
++24.4 against +25.5 ps at SS, and the round cost 282 buffers (2,598 against
+2,316). The router's estimate on global routes pads ends that meet hold once
+routed.
+
+The hold cell is the cell with the most delay per area at FF whose output
+stays under the 100 ps transition limit at SS on its load
+(``scripts/hold_cell_table.py``, 10 ps input slew, 1.44 fF at FF):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 14 14 15 15
+
+   * - Cell
+     - Area (um2)
+     - FF delay (ps)
+     - ps per um2
+     - SS output, 1.44 fF
+     - SS output, 5.76 fF
+   * - BUFx2_ASAP7_75t_L
+     - 0.073
+     - 12.4
+     - 170
+     - 13.9
+     - 37.8
+   * - HB1xp67_ASAP7_75t_L
+     - 0.058
+     - 15.3
+     - 262
+     - 30.2
+     - 103.7
+   * - HB2xp67_ASAP7_75t_L
+     - 0.073
+     - 22.0
+     - 302
+     - 33.1
+     - 105.5
+   * - HB3xp67_ASAP7_75t_L
+     - 0.088
+     - 29.5
+     - 337
+     - 36.6
+     - 108.2
+   * - HB4xp67_ASAP7_75t_L
+     - 0.102
+     - 37.8
+     - 370
+     - 40.1
+     - 111.5
+
+The HB cells give twice BUFx2's delay per area, but pass 100 ps at SS
+beyond about 5 fF. The don't-use list keeps barring them (``*xp*``) and the
+flow frees them for each hold repair alone. After each round, a hold cell that
+drives anything but one register data or scan input, or another hold or delay
+buffer, becomes a BUFx2 and its ends are repaired again, so that no HB cell
+drives a memory pin or a wire to several loads (design review DR-19).
+``make checks`` holds the final database to that rule, and bounds the hold
+buffers by class: at most 600 on the data return and SRAM inputs together,
+at most 2,200 in all.
 
 Clocks
 ------
