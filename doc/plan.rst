@@ -900,7 +900,12 @@ From here on, a change to the RTL needs a reason from a report, a review or
 a failing test, named in its commit. Release 1.1 changed it by an ECO for the skid
 register race (design review ECO-1). Release 1.2 changes it for the hold
 buffer classes and the worst setup paths of run signoff-fifth (Data return
-stage), with the outline kept.
+stage), with the outline kept. Its netlist is 2.3% larger, and sized at 52%
+the floorplan step drew a die of 378.486 x 79.110 um, which the first
+sign-off run of release 1.2 failed on the outline goal and the abstract
+(run layout-1.2). The flow therefore takes the core size from the settings
+(``core_size``) and every signal pin, shape for shape, from the released
+abstract, so the release 1.2 floorplan is 53.2% full.
 
 Verification
 ------------

@@ -60,6 +60,9 @@ if {$core_width < $min_core_width} {
   set core_width $min_core_width
   set core_height [expr {$core_area / $core_width}]
 }
+if {[llength $core_size]} {
+  lassign $core_size core_width core_height
+}
 set core_width [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_height / $row_height) * $row_height}]
 
@@ -196,21 +199,58 @@ foreach port [get_ports *] {
   }
 }
 
-set_io_pin_constraint -pin_names $link_ports -region top:[format %.3f-%.3f $middle_lx $middle_ux]
-set_io_pin_constraint -pin_names $data_ports -region top:[format %.3f-%.3f $data_lx $core_ux]
-# The cache pins take the free stretch of the south edge between the tag pairs and the
-# write-back channel, so their wires do not cross 44 um of macro to reach the band.
-set cache_lx [expr {$core_lx + 8 * $pair_width + $macro_halo_x}]
-if {$data_lx - $cache_lx < 20.0} {
-  error "south edge between tag pairs and data channel is only [expr {$data_lx - $cache_lx}] um"
+# A released abstract holds every signal pin where it stands, so that a new layout
+# keeps the NIC top's pins. Without one the pins are spread over their edges.
+proc abstract_pins {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set pins {}
+  foreach {match name use layer x1 y1 x2 y2} [regexp -all -inline \
+      {PIN (\S+)\s+DIRECTION \S+ ;\s+USE (\S+) ;\s+PORT\s+LAYER (\S+) ;\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $text] {
+    if {$use eq "SIGNAL"} {
+      lappend pins $name $layer $x1 $y1 $x2 $y2
+    }
+  }
+  return $pins
 }
-set_io_pin_constraint -pin_names $cache_ports -region bottom:[format %.3f-%.3f $cache_lx $data_lx]
-set_io_pin_constraint -pin_names $writeback_return -region bottom:[format %.3f-%.3f $data_lx $writeback_x]
-set_io_pin_constraint -pin_names $staging_return \
-  -region bottom:[format %.3f-%.3f [expr {$staging_x - $data_channel}] $staging_x]
-set_io_pin_constraint -pin_names $control_ports -region left:[format %.3f-%.3f $row_top $core_uy]
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-  -min_distance $pin_spacing_tracks -min_distance_in_tracks
+
+if {$released_abstract ne ""} {
+  set placed 0
+  # The shapes are copied as they stand, because a pin of odd width has no centre on
+  # the database grid.
+  set tech [ord::get_db_tech]
+  foreach {name layer x1 y1 x2 y2} [abstract_pins $released_abstract] {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "$released_abstract has pin $name, which the netlist lacks"
+    }
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin [$tech findLayer $layer] [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+    $pin setPlacementStatus FIRM
+    incr placed
+  }
+  if {$placed != [llength [get_ports *]]} {
+    error "$released_abstract places $placed pins of [llength [get_ports *]] ports"
+  }
+  puts "Pins from $released_abstract: $placed"
+} else {
+  set_io_pin_constraint -pin_names $link_ports -region top:[format %.3f-%.3f $middle_lx $middle_ux]
+  set_io_pin_constraint -pin_names $data_ports -region top:[format %.3f-%.3f $data_lx $core_ux]
+  # The cache pins take the free stretch of the south edge between the tag pairs and the
+  # write-back channel, so their wires do not cross 44 um of macro to reach the band.
+  set cache_lx [expr {$core_lx + 8 * $pair_width + $macro_halo_x}]
+  if {$data_lx - $cache_lx < 20.0} {
+    error "south edge between tag pairs and data channel is only [expr {$data_lx - $cache_lx}] um"
+  }
+  set_io_pin_constraint -pin_names $cache_ports -region bottom:[format %.3f-%.3f $cache_lx $data_lx]
+  set_io_pin_constraint -pin_names $writeback_return -region bottom:[format %.3f-%.3f $data_lx $writeback_x]
+  set_io_pin_constraint -pin_names $staging_return \
+    -region bottom:[format %.3f-%.3f [expr {$staging_x - $data_channel}] $staging_x]
+  set_io_pin_constraint -pin_names $control_ports -region left:[format %.3f-%.3f $row_top $core_uy]
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+    -min_distance $pin_spacing_tracks -min_distance_in_tracks
+}
 
 # SUMMARY
 set tap_count 0

@@ -9,6 +9,10 @@ set data_macro fakeram7_64x256
 # FLOORPLAN
 set target_utilization 0.52
 set aspect_ratio 5.0
+# The outline was fixed at release 1.0's RTL freeze and every release keeps it, with
+# the pins and the grid, so that the abstract does not change. The two figures above
+# only size a core when core_size is empty.
+set core_size {369.684 73.980}
 set core_margin 2.16
 set way_channel 8.0
 set data_channel 20.0
@@ -19,6 +23,8 @@ set min_row_width 14.0
 set min_core_width 320.0
 
 # PINS
+# Pins stand where the released abstract has them (floorplan), or else on their edges.
+set released_abstract handoff/otoro_srg.lef
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 set pin_spacing_tracks 2
