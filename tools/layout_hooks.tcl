@@ -7,8 +7,8 @@ proc assign_net_layers {range nets} {
 }
 
 # Electrical repair that also buffers the nets of ports held by case analysis
-proc repair_design_with_case_ports {} {
-  repair_design -case_ports
+proc repair_design_with_case_ports {args} {
+  repair_design -case_ports {*}$args
 }
 
 # Path delay checks of one scene, appended to a report
