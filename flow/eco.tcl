@@ -46,7 +46,30 @@ timing_summary $reports/eco_before.rpt
 set before [cell_places]
 remove_fillers
 global_route -start_incremental
-repair_design
+
+# scan_mode is constant in every mode, so the layout reads the slews of its buffer
+# tree from an ideal start (43 ps on a 60 um net where sign-off read 102 ps). Every
+# BUFx2 of that tree becomes a BUFx4.
+set strong_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set pending [list [[$block findBTerm scan_mode] getNet]]
+set resized 0
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    if {![$load isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[[$inst getMaster] getName] eq "BUFx2_ASAP7_75t_L"} {
+      $inst swapMaster $strong_buffer
+      incr resized
+    }
+    lappend pending [[$inst findITerm Y] getNet]
+  }
+}
+puts "Buffers of the scan_mode tree made BUFx4: $resized"
+
+repair_design_with_case_ports
 repair_timing -setup -setup_margin $setup_margin_routed
 
 repair_hold $hold_margin_routed

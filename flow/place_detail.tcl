@@ -6,6 +6,33 @@ set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
 # PORT BUFFERS
+# Timing-driven placement leaves some inputs on a lone buffer among the loads, 60 um
+# from a data return pin across the data macro's channel, and a timing model reads
+# such a port wire 5 ps off the block. That buffer moves beside its pin.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set load [lindex [$net getITerms] 0]
+  set buffer [$load getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  lassign [$buffer getLocation] bx by
+  if {abs($bx - $x) + abs($by - $y) > [dbu 20.0]} {
+    $buffer setLocation $x $y
+    incr moved
+  }
+}
+puts "Input buffers moved beside their pins: $moved"
+
 # The port nets are kept as buffer_ports leaves them, because repair may otherwise hang
 # logic straight on a port net beside its buffer. The clock ports stay free for the tree.
 buffer_ports -buffer_cell $port_buffer
