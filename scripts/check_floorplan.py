@@ -207,8 +207,17 @@ def check_floorplan(check, design, settings, sizes, routed=False):
         used += width * height
     utilization = used / (core_width * core_height)
     target = float(settings["target_utilization"])
+    frozen = settings.get("core_size")
+    if frozen:
+        # A frozen outline is held to its size, and a later netlist fills it beyond the
+        # target; the utilization check bounds the placed core.
+        frozen_width, frozen_height = float(frozen[0]), float(frozen[1])
+        check.expect(abs(core_width - frozen_width) <= POSITION_TOLERANCE
+                     and abs(core_height - frozen_height) <= POSITION_TOLERANCE,
+                     f"floorplan: core {core_width:.3f} x {core_height:.3f} um is not the frozen "
+                     f"{frozen_width:.3f} x {frozen_height:.3f} um")
     # Fill and decap take the free rows of a routed DEF, so its utilization is reported only.
-    if not routed:
+    elif not routed:
         check.expect(abs(utilization - target) <= UTILIZATION_TOLERANCE,
                      f"floorplan: utilization {utilization:.3f} is not within {UTILIZATION_TOLERANCE} of {target}")
     print(f"core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.2f}, utilization {100 * utilization:.1f}%")
