@@ -10,7 +10,7 @@ from two reviews of the rule that release 1.1 adds for it. DR-18 to DR-29
 are the review of the release 1.2 plan, G-1 to G-7 a review of the release
 1.2 specification and plan before the RTL, M-2 the write-back model of
 release 1.2, T-1 to T-3 the revised testbench on the release 1.2 RTL, and
-L-1 to L-4 the layout of release 1.2. DR-19 and DR-21 from the plan's review
+L-1 to L-5 the layout of release 1.2. DR-19 and DR-21 from the plan's review
 were taken up in that layout. The fixes
 are in the design plan and in the Interface document. Tests are testbench runs
 (``+test=NAME``), the message and pipeline models, and flow runs, named as in
@@ -520,8 +520,8 @@ marked "to be written" does not exist yet.
      - high
      - Each tap has a limit at SS as well as its advance at FF, and a far tap
        feeds its buffer through BUFx12f repeaters every 60 um.
-     - Run layout-1.2 (sign-off clocks check, 62.0 then 35.1 ps of port
-       skew)
+     - Run layout-1.2 (sign-off clocks check, 62.0 ps of port skew), run
+       signoff-1.2
    * - L-2
      - The tap walk took a memory's clock buffer for a tree leaf, so the
        stage's tap climbed a memory's delay chain.
@@ -541,3 +541,12 @@ marked "to be written" does not exist yet.
      - medium
      - Every stage reads the constraints again after its parasitics.
      - Run layout-1.2 (``wbb_index[1]`` to ``u_resp.credit_ok_q``)
+   * - L-5
+     - The floorplan step sized the core from the larger netlist, so release
+       1.2's die grew to 378.486 x 79.110 um and its pins moved, against the
+       locked outline and the released abstract.
+     - high
+     - The core size is a setting, and every signal pin is copied from the
+       released abstract.
+     - The sign-off's goals (die area) and rebuilt (LEF) checks, run
+       layout-1.2

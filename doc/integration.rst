@@ -89,11 +89,14 @@ scan chains        none, the ECO adds no register
 SPEF and SDC       the new nets; the constraints are unchanged
 ================== ==========================================================
 
-Release 1.2, in progress
-------------------------
+Release 1.2
+-----------
 
-Release 1.2 is not released. What the NIC top will see change at the ports,
-from the interface document as it stands:
+Release 1.2 is a new layout of the block on release 1.0's outline, pins and
+power grid, with the data return input stage and a second D2H Data output
+entry (interface, Data return). ``make`` writes its views into
+``build/handoff/`` with the file names and writers above. What the NIC top
+sees change from release 1.1:
 
 ================== ==========================================================
 View               Change from release 1.1
@@ -111,9 +114,31 @@ View               Change from release 1.1
                    earliest, one cycle later than before; lines keep their
                    order, and D2H Data is idle only while the next chunk
                    has not reached the block
-LEF                to be held to the released abstract in ``handoff/``
+LEF                none: the floorplan copies every pin from the released
+                   abstract, and sign-off holds the built LEF byte for byte
+                   to ``handoff/otoro_srg.lef`` (check rebuilt)
+timing models      new, from the new layout; every port within the model
+                   check's 5 ps of the block (table below)
+insertion delay    the registers' mean arrival moves by a few picoseconds
+                   (Clocks); the memories are now clocked ahead of it
 scan chains        longer, with 541 more registers
+netlist, GDS, SPEF the whole layout is new
 ================== ==========================================================
+
+The memories' clocks arrive ahead of the registers' mean, on the layout's
+timing of the routed block with sign-off's parasitics (FF early, SS late with
+the aging derate). The NIC top needs these only to read the block's own
+timing, because every memory path stays inside it:
+
+================================= ================ ================
+Clock pins                        FF (ps)          SS (ps)
+================================= ================ ================
+registers, mean                   184.1            365.7
+input stage and skid register     165.2            319.5
+write-back macro                  139.4            267.7
+staging macro                     146.6            279.2
+tag macros                        163.8 to 187.2   317.5 to 360.2
+================================= ================ ================
 
 Timing models
 -------------
@@ -144,31 +169,31 @@ one side only fails. The check fails on its bad input, a fast model whose
 hold arc of ``upd_valid`` is shifted by 10 ps.
 
 Worst slack of each port group in ps, counted from the clock ports, on the
-layout of release 1.0 (run signoff-fifth). The group figures of block and
-model differ by 3.4 ps at most at SS and 0.6 ps at FF, and every port lies
-within the 5 ps bound.
+layout of release 1.2 (commit 6f2500c). The group figures of block and model
+differ by 3.1 ps at most
+at SS and 0.4 ps at FF, and every port lies within the 5 ps bound.
 
 ============== ====== ============ ============ ============ ============
 Group          Corner Setup block  Setup model  Hold block   Hold model
 ============== ====== ============ ============ ============ ============
-``h2d_``       SS     -129.1       -132.5       -249.8       -250.0
-``d2h_rsp_``   SS     +138.2       +135.8       -239.8       -240.0
-``d2h_dat_``   SS     +60.3        +58.1        -240.1       -240.3
-``upd_``       SS     -191.1       -194.5       -260.8       -261.0
-``prb_``       SS     -142.4       -145.5       -259.6       -259.8
-``wbb_``       SS     -80.0        -82.8        -265.0       -265.2
-``cdat_``      SS     -121.4       -124.8       -269.1       -268.3
-``pull_``      SS     -22.5        -24.7        -265.5       -265.7
-``ahb_``       SS     +633.0       +632.3       -318.1       -318.2
-``h2d_``       FF     +220.3       +219.9       -156.9       -157.0
-``d2h_rsp_``   FF     +375.1       +374.9       -150.7       -150.8
-``d2h_dat_``   FF     +332.0       +331.6       -151.0       -151.1
-``upd_``       FF     +133.9       +133.6       -167.8       -167.9
-``prb_``       FF     +155.5       +155.1       -167.3       -167.4
-``wbb_``       FF     +191.0       +190.9       -166.9       -167.0
-``cdat_``      FF     +166.1       +165.9       -171.1       -170.4
-``pull_``      FF     +233.1       +232.7       -167.0       -167.1
-``ahb_``       FF     +893.5       +893.3       -178.8       -178.8
+``h2d_``       SS     -117.2       -120.3       -286.3       -286.5
+``d2h_rsp_``   SS     +133.4       +131.1       -282.9       -283.1
+``d2h_dat_``   SS     +143.0       +140.9       -267.1       -267.3
+``upd_``       SS     -197.1       -199.7       -279.5       -279.5
+``prb_``       SS     -168.1       -170.7       -286.7       -286.9
+``wbb_``       SS     -160.1       -162.5       -287.2       -287.4
+``cdat_``      SS     -216.5       -219.5       -275.9       -275.9
+``pull_``      SS     -36.7        -39.0        -271.1       -271.3
+``ahb_``       SS     +627.8       +627.0       -313.1       -313.2
+``h2d_``       FF     +224.7       +224.3       -173.7       -173.8
+``d2h_rsp_``   FF     +371.5       +371.1       -173.6       -173.7
+``d2h_dat_``   FF     +377.4       +377.0       -168.2       -168.3
+``upd_``       FF     +140.8       +140.4       -173.5       -173.4
+``prb_``       FF     +151.4       +151.0       -170.4       -170.6
+``wbb_``       FF     +153.4       +153.1       -172.8       -172.9
+``cdat_``      FF     +121.6       +121.2       -173.7       -173.7
+``pull_``      FF     +227.4       +227.0       -167.2       -167.3
+``ahb_``       FF     +890.3       +890.1       -174.9       -174.9
 ============== ====== ============ ============ ============ ============
 
 The slacks in the table count from the clock ports, so input hold reads
@@ -252,13 +277,14 @@ registers from its clock pin:
 ========= ============== ==============
 Corner    ``core_clk``   ``fab_clk``
 ========= ============== ==============
-SS        332 ps         358 ps
-TT        244 ps         254 ps
-FF        198 ps         197 ps
+SS        333 ps         357 ps
+TT        245 ps         253 ps
+FF        199 ps         196 ps
 ========= ============== ==============
 
 These are the mean arrivals that sign-off measured on the layout of release
-1.0 (run signoff-fifth).
+1.2 (run signoff-1.2). Release 1.0 measured 332, 244 and 198 ps for
+``core_clk``.
 
 Resets
 ------

@@ -324,7 +324,7 @@ wire. Each tap is therefore held to two figures: an advance at FF, where hold
 is decided, and a limit at SS, where the port register window (59 ps of the
 mean at every corner) or the setup into the macro pins binds.
 
-The schedule as built (commit 2b1efa8, routed, on sign-off's parasitics,
+The schedule as built (commit 6f2500c, routed, on sign-off's parasitics,
 against the mean of all registers):
 
 .. list-table::
@@ -337,30 +337,34 @@ against the mean of all registers):
      - SS (ps)
      - Held to
    * - input stage and skid register
-     - root net, feed, one delay buffer
-     - 17.3 ahead
-     - 41.0 ahead
+     - root net and feed
+     - 18.9 ahead
+     - 46.2 ahead
      - 25 ps at FF at most, 52 ps at SS over the other registers at most
    * - output entries
-     - root net, feed, two delay buffers
-     - 6.0 ahead
-     - 17.3 ahead
+     - root net, feed, three delay buffers
+     - 7.3 ahead
+     - 19.6 ahead
      - 9 ps at FF, 25 ps at SS at most
-   * - write-back and staging macros
-     - root net, feed, up to two delay buffers
-     - 38.5 ahead
-     - 85.5 ahead
+   * - write-back macro
+     - root net and feed
+     - 44.7 ahead
+     - 98.0 ahead
      - 45 ps at FF, setup into the macro at SS at least 20 ps
+   * - staging macro
+     - root net and feed
+     - 37.5 ahead
+     - 86.5 ahead
+     - as the write-back macro; the root is as far as the walk goes
    * - tag macros
      - nets above their nearest leaves, up to four delay buffers
-     - 10.1 behind to 19.7 ahead
-     - 13.3 behind to 47.7 ahead
+     - 3.1 behind to 20.3 ahead
+     - 5.5 to 48.2 ahead
      - 19 ps at FF, setup into the macro at SS at least 20 ps
 
 SS figures here are the layout's, with the slow corner's aging on cell
 delays. Sign-off reads the clock arrivals without it, about 8% less, and
-measured 35.1 ps of port skew at SS on a build with the stage 16 ps ahead at
-FF (run layout-1.2).
+measured 43.2 ps of port skew at SS (run signoff-1.2).
 
 The taps are found by a walk. Each early group gets a sub-tree of its own,
 built by the tree builder under one root buffer at the group's centre, so
@@ -376,14 +380,15 @@ on, so the taps are chosen again once all of them load the tree, the groups
 last. The port budget reference is the register nearest the mean arrival at
 every corner.
 
-The stage takes the largest advance that the window allows. At FF it would
-need about 21 ps to meet the repair's margin on the ``cdat_`` pins without a
-hold buffer, and 25 ps without delay buffers puts it 58 ps ahead at SS, over
-the window once routed. With one delay buffer the ``cdat_`` pins to the
-stage take 136 hold cells, each on one data pin of the stage. The output entries
-stay close to the mean, so that the ``d2h_dat_`` outputs, which leave with
-0 ps of minimum delay, need no padding at SS, and the hop from the stage to
-the entries loses 11 ps of hold at FF, which the mux between them covers.
+The stage takes the largest advance that the walk offers inside the window:
+the root net itself, 16 ps ahead at FF and 41 ps at SS at the tree, with no
+net between it and the stage's leaves giving more than 15 ps at FF. The
+``cdat_`` pins would need about 21 ps at FF to meet the repair's margin
+without a hold buffer, and take 142 hold cells, each on one data pin of the
+stage. The output entries stay close to the mean, so that the ``d2h_dat_``
+outputs, which leave with 0 ps of minimum delay, need no padding at SS, and
+the hop from the stage to the entries loses 12 ps of hold at FF, which the mux
+between them covers.
 
 An earlier form of the taps, run trial-1.2's, aimed at FF alone and hung the
 group roots and the memory clock buffers on the root net over 113 to 154 um
@@ -402,7 +407,7 @@ Paths of the schedule, at SS for setup and FF for hold:
      - Hold (FF)
    * - ``cdat_`` pins to the stage
      - 476 ps budget less the group's advance, for wire and a buffer
-     - 17 ps of advance and one hold cell on 136 data pins, as above
+     - 19 ps of advance and one hold cell on 142 data pins, as above
    * - stage and skid register to the data macro pins
      - one period less a segment, 35 ps of uncertainty, about 65 ps of
        clock to output and 60 ps of macro setup (55 ps derated): about
@@ -415,7 +420,7 @@ Paths of the schedule, at SS for setup and FF for hold:
      - ample, from the macro's read
    * - stage to skid register and output entries
      - one period, for a mux
-     - same tap for the skid register; the entries 11 ps behind, which the
+     - same tap for the skid register; the entries 12 ps behind, which the
        mux covers
    * - output entries to ``d2h_dat_`` pins
      - 606 ps budget plus the advance
@@ -905,7 +910,10 @@ the floorplan step drew a die of 378.486 x 79.110 um, which the first
 sign-off run of release 1.2 failed on the outline goal and the abstract
 (run layout-1.2). The flow therefore takes the core size from the settings
 (``core_size``) and every signal pin, shape for shape, from the released
-abstract, so the release 1.2 floorplan is 53.2% full.
+abstract, so the release 1.2 floorplan is 53.2% full and the placed core
+55.8%, above the 3-point band around 52% that the floorplan check used to
+apply. With ``core_size`` set, that check holds the core to the frozen size
+instead, and the utilization check keeps its band of 50% to 56%.
 
 Verification
 ------------

@@ -163,11 +163,86 @@ sign-off (L-4). With the constraints read again after each parasitics step
 and the routed round aiming setup at 25 ps, sign-off read +22.9 ps, on
 ``wbb_index[0]`` into ``u_queue.write_slot_q[15]``.
 
-The data return class of the last row is 136 cells on the stage's data pins
+The data return class of that row is 136 cells on the stage's data pins
 (one each), the rest on the output entries and the slot table. The hold cells
 are 623 HB cells (241 HB1, 181 HB2, 144 HB3, 57 HB4), 288 BUFx2 and 56
 BUFx4.
 
-What was not run: the clocks check on the last two rows (the last is run in
-full by the sign-off run of the release), and a hold round on global routes
-that pads only failing ends.
+The released outline and pins
+-----------------------------
+
+All the layouts above were drawn on a die of 378.486 x 79.110 um, because the
+floorplan step sizes the core at 52% of the netlist's area and release 1.2's
+netlist is 2.3% larger than release 1.0's. The first ``make signoff`` of
+release 1.2 (commit c8dff0c, the last form above) passed 27 checks and failed
+two::
+
+    FAIL  rebuilt      0 of 1 items passed, 0 s
+        fail handoff/otoro_srg.lef: differs from build/handoff/otoro_srg.lef
+    FAIL  goals        8 of 9 items passed, 0 s
+        fail die_area_um2/max: 29942 (at most 29285)
+
+The core size now comes from the settings. On the released outline the pin
+placer put the pins on other layers and slots than release 1.0 did, and
+``place_pin`` at a shape's centre rounded the 0.069 um west pins to 0.070 um
+(411 lines of the LEF differed). The floorplan therefore copies each signal
+pin's shape from the released abstract into the database, and the built LEF
+is byte-equal to it. On that floorplan (53.2% full at the floorplan) the
+same settings gave, before and after the fixes below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Larger die (c8dff0c)
+     - Released outline (e02cbfb)
+     - Buffers at the pins, scan_mode tree (6f2500c)
+   * - stage ahead of the others at the tree, FF / SS (ps)
+     - 17.2 / 39.9, one delay buffer
+     - 17.2 / 45.3, root net
+     - 15.8 / 41.3, root net
+   * - hold cells, data return / SRAM / all
+     - 180 / 0 / 969
+     - 191 / 0 / 1,085
+     - 191 / 0 / 1,063
+   * - sign-off setup SS func (ps)
+     - +22.9
+     - +33.8
+     - +25.9
+   * - sign-off hold FF / SS (ps)
+     - +7.7 / +9.9
+     - +7.6 / +10.0
+     - +7.7 / +8.8
+   * - timing models, abstract, slew
+     - pass, LEF differs
+     - SS model fails on three ``cdat_data`` ports
+     - pass
+
+Two project checks then failed on that database. The SS timing model read
+three ``cdat_data`` ports 5.3 to 5.8 ps off the block (bound 5 ps)::
+
+    FAIL model check SS: group cdat_: cdat_data[202] hold slack -267.0 in the model, -272.4 in the block
+
+Timing-driven global placement had hung each of those pins on a lone buffer
+among the stage registers, 60 um from the pin across the data macro's
+channel, and the model lumps that port wire. Marking every port buffer
+don't-touch after ``buffer_ports`` did not reach these (the port already drove
+a buffer, so none was added) and cost setup: +13.5 ps at SS. Moving such a lone input buffer beside its pin
+before ``buffer_ports`` (142 inputs) brought every port within the bound (worst
+group 3.2 ps at SS) with setup +26.5 ps, but sign-off still read one net of
+the ``scan_mode`` tree, a BUFx2 on 60 um of wire, at 102 ps of slew::
+
+    fail slew/func/SS: 1 pins over; worst _30233_/A 0.102 ns (at most 0.1)
+
+``scan_mode`` is constant in every mode, and the layout read that pin at
+43 ps, from an ideal start. A slew margin of 10% and the case-port repair in
+the routed round changed nothing. The routed round now makes every BUFx2 of
+that tree a BUFx4 (four cells), and the pin passes.
+
+``make check-hold-classes-bad`` on the database of e02cbfb fails
+as it should::
+
+    Error: hold_classes.tcl, 211 all classes hold 1085 buffers, more than HOLD_MAX_TOTAL of 100
+
+What was not run: the clocks check on the last two forms on the larger die,
+and a hold round on global routes that pads only failing ends.

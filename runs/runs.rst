@@ -190,7 +190,7 @@ figures of the last recorded sign-off run.
      - 0
      - 0 (router)
      - 41,690 cells at the tree
-     - 27,349
+     - 27,984 (sized by the floorplan step, above the released outline; run layout-1.2)
    * - `hold-copies <hold-copies.rst>`_
      - 0aef8f5 and 44f7064
      - testbench on the RTL and on copies with a wrong hold or no keep rule
@@ -201,3 +201,23 @@ figures of the last recorded sign-off run.
      - not run
      - not run
      - not run
+   * - `layout-1.2 <layout-1.2.rst>`_
+     - 8257fe0 to 06d5c8e
+     - taps at both corners and hold repair: the trial's clocks check fails (62.0 ps of port skew at SS), five forms of taps and repair, the first sign-off of c8dff0c fails on the outline and the abstract
+     - +10.7 to +36.7 (sign-off)
+     - 0
+     - +7.6 to +10.9 at FF
+     - 0
+     - 0 (router)
+     - 969 to 2,598 hold cells
+     - 27,984, then 27,349
+   * - `signoff-1.2 <signoff-1.2.rst>`_
+     - 06d5c8e
+     - sign-off of release 1.2 (PASS)
+     - +25.9
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 40,929 cells
+     - 27,349

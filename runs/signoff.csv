@@ -1,19 +1,33 @@
 name,figure,value
+otoro_srg,bench_d2h_stall_release_gaps,0
+otoro_srg,bench_d2h_stall_second_entry,9
+otoro_srg,bench_d2h_stall_skid_cycles,1
 otoro_srg,bench_dirty_rate_permille,1000
+otoro_srg,bench_hold_first_rounds,12
+otoro_srg,bench_hold_handshake_rounds,8
+otoro_srg,bench_hold_stage_rounds,12
+otoro_srg,bench_hold_stage_skid_rounds,6
+otoro_srg,bench_pulled_behind_writeback_beat_waits,36
+otoro_srg,bench_pulled_behind_writeback_idle,0
+otoro_srg,bench_pulled_behind_writeback_other_idle,0
+otoro_srg,bench_pulled_behind_writeback_rounds,8
+otoro_srg,bench_skid_hold_longest_cycles,64
+otoro_srg,bench_skid_hold_max_cycles,15
 otoro_srg,bench_snoop_rate_permille,1000
-otoro_srg,cell_area_um2,6382.35
+otoro_srg,bench_stage_reset_both,6
+otoro_srg,cell_area_um2,6326.7
 otoro_srg,core_area_um2,27349.2
 otoro_srg,die_area_um2,29284.5
 otoro_srg,excepted_endpoints,638
 otoro_srg,exceptions,9
-otoro_srg,hold_slack_ns,0.005902
+otoro_srg,hold_slack_ns,0.007729
 otoro_srg,max_delays_ns,1.176
 otoro_srg,period_ns,1.176
-otoro_srg,power_mw,81.8506
-otoro_srg,setup_slack_ns,0.008503
-otoro_srg,synth_cells,26998
-otoro_srg,timed_endpoints,41341
-otoro_srg,wire_length_um,367064
+otoro_srg,power_mw,82.5782
+otoro_srg,setup_slack_ns,0.025863
+otoro_srg,synth_cells,29023
+otoro_srg,timed_endpoints,44046
+otoro_srg,wire_length_um,358510
 otoro_srg_eco,bench_dirty_rate_permille,1000
 otoro_srg_eco,bench_skid_hold_longest_cycles,62
 otoro_srg_eco,bench_skid_hold_max_cycles,14
