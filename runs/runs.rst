@@ -221,3 +221,13 @@ figures of the last recorded sign-off run.
      - 0
      - 40,929 cells
      - 27,349
+   * - `release-1.2 <release-1.2.rst>`_
+     - eca8ef1
+     - release run of release 1.2 (PASS)
+     - +25.9
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 40,929 cells
+     - 27,349

@@ -85,6 +85,28 @@ total           1,063            4,812
 The hold cells are 616 HB cells (269 HB1xp67, 101 HB2xp67, 182 HB3xp67, 64
 HB4xp67), 360 BUFx2, 79 BUFx4 and 8 others from repair.
 
+Worst paths
+-----------
+
+From the sign-off's reports:
+
+================ ============================ ====================================== ===========
+Check            Start                        End                                    Slack (ps)
+================ ============================ ====================================== ===========
+setup, func, SS  ``upd_data[36]``             ``u_queue.write_slot_q[14]``           +25.9
+setup, func, SS  ``upd_data[44]``             ``u_dirty.slot_index_q[0]``            +32.4
+hold, FF         ``u_conflict.g_wbb[30]``     ``u_conflict.g_wbb[28].dirty_q`` (SI)  +7.7
+                 ``.addr_q[35]``
+hold, SS         ``wbb_index[2]``             ``u_conflict.wbb_event_index_q[2]``    +8.8
+================ ============================ ====================================== ===========
+
+The decision-cycle compare, ``upd_data`` into ``u_conflict.wbb_ready_q``,
+the worst path at the tree in run trial-1.2 (+5.0 ps on placement
+parasitics), reads +34.9 ps in a timing session of the router on the
+sign-off's parasitics with the constraints read after them. That session, a
+scratch script that is not kept, read the worst path 0.4 ps above sign-off. So
+no RTL change was needed for it.
+
 Figures beside release 1.1
 --------------------------
 

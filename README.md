@@ -37,7 +37,7 @@ Each release rebuilds and signs off from a clean checkout of its commit with
 |---|---|---|---|---|
 | 1.0 | 1e8c552 (tag `release-1.0`) | `git checkout release-1.0 && make signoff` | signoff-fifth, release-1.0 | `build/handoff/` |
 | 1.1 | 78f2dcd (tag `release-1.1`) | `git checkout release-1.1 && make signoff` | signoff-1.1, release-1.1 | `build/eco/handoff/` |
-| 1.2 | tag `release-1.2` | `git checkout release-1.2 && make signoff` | signoff-1.2, release-1.2 | `build/handoff/` |
+| 1.2 | eca8ef1 (tag `release-1.2`) | `git checkout release-1.2 && make signoff` | signoff-1.2, release-1.2 | `build/handoff/` |
 
 Release 1.1's LEF, which is byte-equal to release 1.0's, is kept as the
 block's released abstract in `handoff/otoro_srg.lef` (integration notes,
