@@ -9,7 +9,7 @@ PLACED_DEF := $(LAYOUT_DIR)/placed.def
 PLACED_NETLIST := $(LAYOUT_DIR)/placed.v
 SCAN_CHAINS := $(LAYOUT_DIR)/scan_chains.txt
 FINAL_NETLIST ?= $(PLACED_NETLIST)
-FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --def $(PLACED_DEF) --chains $(SCAN_CHAINS) --settings flow/settings.tcl
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --def $(PLACED_DEF) --chains $(SCAN_CHAINS) --settings flow/settings.tcl --pending tb/pending
 
 .PHONY: place layout layout-report layout-check layout-check-bad layout-gates-bad
 

@@ -9,6 +9,7 @@ ASPECT_TOLERANCE = 0.10
 POSITION_TOLERANCE = 0.01
 CHAIN_SPREAD = 2
 SYNC_FLOPS = 6
+UTILIZATION_KEY = "floorplan-utilization"
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_PIN_LAYER = "M9"
 RAIL_LAYERS = ["M1", "M2"]
@@ -147,16 +148,38 @@ def parse_section(design, section, body):
 
 
 class Check:
-    def __init__(self):
+    def __init__(self, pending=()):
         self.failures = []
+        self.listed = []
         self.passes = 0
+        self.pending = set(pending)
+        self.seen = set()
 
-    def expect(self, condition, message):
+    def expect(self, condition, message, key=None):
+        if key:
+            self.seen.add(key)
         if condition:
             self.passes += 1
+            if key in self.pending:
+                self.failures.append(f"{key} is listed as pending but passes, so its row must go")
+                print(f"FAIL {key} is listed as pending but passes, so its row must go")
+        elif key in self.pending:
+            self.listed.append(message)
+            print(f"FAIL {message} (listed as pending: {key})")
         else:
             self.failures.append(message)
             print("FAIL " + message)
+
+
+def read_pending(path):
+    """The keys of a pending list: one row each, key first, then the reason."""
+    keys = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words and not words[0].startswith("#"):
+                keys.append(words[0])
+    return keys
 
 
 def layer_range(value):
@@ -209,17 +232,16 @@ def check_floorplan(check, design, settings, sizes, routed=False):
     target = float(settings["target_utilization"])
     frozen = settings.get("core_size")
     if frozen:
-        # A frozen outline is held to its size, and a later netlist fills it beyond the
-        # target; the utilization check bounds the placed core.
         frozen_width, frozen_height = float(frozen[0]), float(frozen[1])
         check.expect(abs(core_width - frozen_width) <= POSITION_TOLERANCE
                      and abs(core_height - frozen_height) <= POSITION_TOLERANCE,
                      f"floorplan: core {core_width:.3f} x {core_height:.3f} um is not the frozen "
                      f"{frozen_width:.3f} x {frozen_height:.3f} um")
     # Fill and decap take the free rows of a routed DEF, so its utilization is reported only.
-    elif not routed:
+    if not routed:
         check.expect(abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                     f"floorplan: utilization {utilization:.3f} is not within {UTILIZATION_TOLERANCE} of {target}")
+                     f"floorplan: utilization {100 * utilization:.2f}% is not within "
+                     f"{100 * UTILIZATION_TOLERANCE:g} points of {100 * target:g}%", key=UTILIZATION_KEY)
     print(f"core {core_width:.2f} x {core_height:.2f} um, aspect {aspect:.2f}, utilization {100 * utilization:.1f}%")
 
     tag, data = settings["tag_macro"], settings["data_macro"]
@@ -363,9 +385,11 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--routed", action="store_true", help="the DEF holds fill")
+    parser.add_argument("--pending", help="a pending list, whose row " + UTILIZATION_KEY +
+                        " lets a utilization miss stand as listed")
     arguments = parser.parse_args()
 
-    for path in (arguments.def_path, arguments.chains, arguments.settings):
+    for path in [arguments.def_path, arguments.chains, arguments.settings] + ([arguments.pending] if arguments.pending else []):
         if not os.path.exists(path):
             print(f"FAIL missing {path}")
             return 1
@@ -378,14 +402,17 @@ def main():
     sizes = read_lef_sizes(lefs)
     design = read_def(arguments.def_path)
 
-    check = Check()
+    check = Check(read_pending(arguments.pending) if arguments.pending else ())
     check_settings(check, settings)
     die = check_floorplan(check, design, settings, sizes, arguments.routed)
     if die:
         check_pins(check, design, die)
     check_layers(check, design)
     check_chains(check, design, arguments.chains, settings)
-    print(f"{check.passes} passed, {len(check.failures)} failed")
+    # A listed row whose check never ran would hide nothing, and must go too.
+    for key in sorted(check.pending & {UTILIZATION_KEY} - check.seen):
+        check.expect(False, f"{key} is listed as pending, but this check does not run it")
+    print(f"{check.passes} passed, {len(check.failures)} failed, {len(check.listed)} failed and listed as pending")
     return 1 if check.failures else 0
 
 

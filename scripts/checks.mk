@@ -9,7 +9,7 @@ CELL_MODELS := $(wildcard tb/cells/*.sv) tb/macros/fakeram7_256x34.sv tb/macros/
         check-utilization check-utilization-bad report-clocks report-clocks-bad
 
 checks: check-scan check-reset check-slvt check-utilization report-clocks clock-layers check-models check-abstract \
-  check-hold-classes check-hold-cells check-final-port-paths
+  check-hold-classes check-hold-cells check-final-port-paths check-area-added
 
 # SCAN SHIFT
 # $(call scan_shift_check,FOLDER,NETLIST) builds cell models from the kit's Liberty,
@@ -247,3 +247,19 @@ check-hold-cells-bad: $(FINAL_DATABASE)
 
 check-final-port-paths: $(FINAL_DATABASE)
 	$(MAKE) --no-print-directory check-port-paths TREE_DATABASE=$(FINAL_DATABASE)
+
+# AREA ADDED AFTER PLACEMENT
+# The clock tree, its taps, hold repair and the routed rounds may add release 1.2's
+# 243.6 um2 (its placed and routed DEFs) and 40 um2 more, for the tree and hold cells
+# to move with a new placement.
+AREA_ADDED_LIMIT := 283.6
+AREA_ADDED_CHECK = python3 scripts/check_area_added.py --placed $(PLACED_DEF) --routed $(ROUTED_DEF) --lef $(UTILIZATION_LEFS)
+
+.PHONY: check-area-added check-area-added-bad
+
+check-area-added: $(PLACED_DEF) $(ROUTED_DEF)
+	$(AREA_ADDED_CHECK) --max $(AREA_ADDED_LIMIT)
+
+# A bound of 100 um2 lies below the design's figure.
+check-area-added-bad: $(PLACED_DEF) $(ROUTED_DEF)
+	$(AREA_ADDED_CHECK) --max 100

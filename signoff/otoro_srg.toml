@@ -132,6 +132,17 @@ min = 0.0087
 figure = "bench_dirty_rate_permille"
 min = 1000
 
+# Release 1.3 recovers the placed area on the frozen outline: release 1.2's routed
+# cell area less the 219 um2 of the placed bound, plus 40 um2 for the tree and hold
+# cells, and no more power at the workload than release 1.2.
+[[goal]]
+figure = "cell_area_um2"
+max = 6148
+
+[[goal]]
+figure = "power_mw"
+max = 82.58
+
 # The abstract is unchanged since release 1.1.
 [[rebuilt]]
 built = "build/handoff/otoro_srg.lef"

@@ -51,10 +51,10 @@ Open and known:
   at FF, where about 21 ps would need none (plan, Clock schedule);
 - hold at SS in both modes is +8.8 ps against the goal of +8.7 ps, with the
   least margin of the release's goals;
-- the frozen outline holds release 1.2's larger netlist at 53.2% at the
-  floorplan and 55.8% placed, above the freeze's 52% target; the floorplan
-  check now holds the core to the frozen size, and the placed core stays in
-  the utilization check's band of 50% to 56% (plan, RTL freeze);
+- the floorplan check fails: release 1.2's detailed placement fills the
+  frozen core to 55.77%, over its bound of 3 points above the 52% target, and
+  the miss stands listed in `tb/pending` (the floorplan is 53.2%; plan, RTL
+  freeze);
 - mutants survive inside the bars (27 or 28 of 30 and 19 of 20 caught,
   as the check's draw sets mutants aside), each of the same four as in release
   1.1, with the reason no port sequence shows it (plan, Verification);
