@@ -98,6 +98,9 @@ picture: $(LAYOUT_PICTURE)
 # PROJECT CHECKS
 -include scripts/checks.mk
 
+# AREA TABLE
+-include scripts/area.mk
+
 # SIGN-OFF
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
