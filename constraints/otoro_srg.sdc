@@ -1,7 +1,8 @@
 # MODE AND CORNER
 # Sign-off sets SIGNOFF_MODE and SIGNOFF_ROLE. Layout and synthesis set neither and
-# get the flow mode at the slow corner. It has the functional clocks and budgets with
-# scan_en left free, so that the scan_en tree is buffered and shift paths get hold repair.
+# get the flow mode at the slow corner, which is the functional mode under another name.
+# The layout adds shift mode once the tree is built, and shift mode alone times the
+# scan_en tree, at 10 ns, as sign-off does.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -36,7 +37,7 @@ if {$mode eq "shift"} {
   # Functional modes use the synchronized resets.
   set_case_analysis 0 [get_ports scan_mode]
 }
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
   # Scan shift is off in functional operation.
   set_case_analysis 0 [get_ports scan_en]
 }
@@ -127,7 +128,7 @@ port_budget scan_out* $core_ref 470 470
 
 # scan_en is timed against both clocks, because it reaches scan flops and clock
 # gates of both.
-if {$mode ne "func"} {
+if {$mode eq "shift"} {
   port_budget scan_en $core_ref 470 470
   port_budget scan_en $fab_ref 470 470 -add_delay
 }
