@@ -72,6 +72,11 @@ puts "Buffers of the scan_mode tree made BUFx4: $resized"
 repair_design_with_case_ports
 repair_timing -setup -setup_margin $setup_margin_routed
 
+# Area is given back on paths that keep more than recover_margin_routed, and setup is
+# repaired again for what the recovery took.
+repair_timing -recover_power 100 -setup_margin $recover_margin_routed
+repair_timing -setup -setup_margin $setup_margin_routed
+
 repair_hold $hold_margin_routed
 
 # Cells that repair left alone are locked, so that legalization moves only new, resized

@@ -20,7 +20,10 @@ foreach bterm [$block getBTerms] {
 check_macros
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $place_density
+# The timing-driven placement keeps none of its repairs. It buffered and sized the
+# netlist while the cells still overlapped (777 um2 in release 1.2), and detailed
+# placement repairs again on settled places anyway.
+global_placement -timing_driven -routability_driven -density $place_density -keep_resize_below_overflow 0
 
 estimate_parasitics -placement
 report_worst_slack -max

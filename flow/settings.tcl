@@ -96,9 +96,22 @@ set hold_extra_slow 2.0
 # The routed round aims 5 ps over the release's +20 ps at SS, for the difference
 # between the layout's extraction and sign-off's.
 set setup_margin_routed 25.0
+# The routed round gives back area only on paths with 10 ps more than its aim, for
+# the cells that legalization moves and the nets routed again. At 25 ps the recovery
+# overshot the aim and was taken back whole.
+set recover_margin_routed 35.0
 
 # PLACEMENT
 set place_density 0.60
 set port_buffer BUFx4_ASAP7_75t_L
+# Halving the 8,210 scan enable pins to clusters of at most 24 leaves 16 or 17 of
+# about 1.05 fF each, which a BUFx4f drives within about 60 ps at SS.
+set scan_enable_cluster 24
+set scan_enable_leaf_buffer BUFx4f_ASAP7_75t_L
+set scan_enable_group 16
+set scan_enable_trunk_buffer BUFx12f_ASAP7_75t_L
+# The routed round aims at 25 ps; placement gives back area only above 5 ps more,
+# for the tree to come.
+set recover_margin_placed 30.0
 # The hold buffers (*xp*) are freed for hold repair alone (HOLD REPAIR above).
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG* DFFASRHQN* DFFL* DHL* DLL*}
