@@ -11,7 +11,8 @@ are the review of the release 1.2 plan, G-1 to G-7 a review of the release
 1.2 specification and plan before the RTL, M-2 the write-back model of
 release 1.2, T-1 to T-3 the revised testbench on the release 1.2 RTL, and
 L-1 to L-5 the layout of release 1.2. DR-19 and DR-21 from the plan's review
-were taken up in that layout. The fixes
+were taken up in that layout. DR-31 to DR-33 are the review of the release 1.3
+plan (area recovery on the frozen outline). The fixes
 are in the design plan and in the Interface document. Tests are testbench runs
 (``+test=NAME``), the message and pipeline models, and flow runs, named as in
 their run records. A run marked "to be run" has not run yet, and a directed test
@@ -550,3 +551,33 @@ marked "to be written" does not exist yet.
        released abstract.
      - The sign-off's goals (die area) and rebuilt (LEF) checks, run
        layout-1.2
+   * - DR-31
+     - A cap on the routed cell area of 6,108 um2 left nothing for the tree
+       and hold cells to move with a new placement, which moved the hold
+       count by 666 and 956 buffers in the release 1.2 trial.
+     - medium
+     - The area added after detailed placement is bounded at release 1.2's
+       measured figure plus 40 um2, and ``cell_area_um2`` at 6,148 um2. The
+       plan's 179 um2 compared a placed figure with taps against a routed
+       one without; measured like for like from the DEFs it is 243.6 um2, so
+       the bound is 283.6 um2.
+     - ``make check-area-added`` (and its bad case), the goal
+       ``cell_area_um2``, run area-1.3, run signoff-1.3
+   * - DR-32
+     - Lowering timing repair's aim moves the upsizing after the tree, and
+       the lookup path's broadcast and compares are the critical class.
+     - low
+     - The aims stay the goal of 20 ps plus the 5 ps measured between the
+       layout and sign-off on release 1.2; area is given back only above
+       30 ps at placement and 35 ps in the routed round, and the lookup path
+       keeps its delay mapping. The area table gives each class's worst
+       slack and its area by slack.
+     - ``make area-table``, run area-1.3 (trials T1 to T4 show the aim
+       moving area after the tree)
+   * - DR-33
+     - A bound checked only after global placement cannot see placement's
+       repair.
+     - medium in the requirements' flow, not a fault here
+     - The floorplan check reads the detailed placement DEF, in CI and in the
+       full build alike.
+     - The floorplan check in ``make ci`` and ``make signoff``

@@ -140,6 +140,69 @@ staging macro                     146.6            279.2
 tag macros                        163.8 to 187.2   317.5 to 360.2
 ================================= ================ ================
 
+Release 1.3
+-----------
+
+Release 1.3 is a new layout of release 1.2's RTL on the same outline, pins,
+power grid and LEF, with less cell area (run area-1.3). What the NIC top sees
+change from release 1.2:
+
+================== ==========================================================
+View               Change from release 1.2
+================== ==========================================================
+ports and protocol none: the RTL is release 1.2's
+LEF                none: sign-off holds the built LEF byte for byte to
+                   ``handoff/otoro_srg.lef`` (check rebuilt)
+timing models      new, from the new layout; every port within the model
+                   check's 5 ps of the block (table below)
+insertion delay    the registers' mean arrival is 9 ps later at SS and 6 ps
+                   at FF (Clocks)
+scan chains        the same 8 chains and 8,074 flops, stitched again by place
+netlist, GDS, SPEF the whole layout is new
+================== ==========================================================
+
+The memories' clocks against the registers' mean, on the layout's timing of
+the routed block with sign-off's parasitics (FF early, SS late with the aging
+derate):
+
+================================= ================ ================
+Clock pins                        FF (ps)          SS (ps)
+================================= ================ ================
+registers, mean                   189.6            375.1
+input stage and skid register     168.0            324.2
+D2H Data output entries           178.8            347.5
+write-back and staging macros     148.8 to 154.7   286.6 to 295.8
+tag macros                        169.4 to 197.8   326.6 to 382.7
+================================= ================ ================
+
+Worst slack of each port group in ps, counted from the clock ports, on the
+layout of release 1.3 (run signoff-1.3, ``make check-models``). Block and
+model differ by 4.2 ps at most at SS and 0.4 ps at FF, and every port lies
+within the 5 ps bound.
+
+============== ====== ============ ============ ============ ============
+Group          Corner Setup block  Setup model  Hold block   Hold model
+============== ====== ============ ============ ============ ============
+``h2d_``       SS     -68.6        -72.5        -292.0       -292.2
+``d2h_rsp_``   SS     +133.1       +130.6       -283.3       -283.5
+``d2h_dat_``   SS     +141.9       +139.7       -279.0       -279.2
+``upd_``       SS     -251.2       -255.4       -294.3       -294.4
+``prb_``       SS     -244.3       -248.4       -274.6       -274.7
+``wbb_``       SS     -295.7       -299.5       -279.3       -279.5
+``cdat_``      SS     -264.1       -267.9       -284.4       -284.4
+``pull_``      SS     -67.3        -70.2        -277.4       -277.6
+``ahb_``       SS     +630.4       +629.7       -307.9       -308.0
+``h2d_``       FF     +251.8       +251.4       -179.1       -179.3
+``d2h_rsp_``   FF     +371.0       +370.6       -175.9       -176.0
+``d2h_dat_``   FF     +376.3       +375.9       -173.8       -173.9
+``upd_``       FF     +97.7        +97.3        -178.8       -178.8
+``prb_``       FF     +101.5       +101.1       -172.9       -173.0
+``wbb_``       FF     +72.8        +72.7        -175.5       -175.6
+``cdat_``      FF     +89.8        +89.5        -178.2       -178.3
+``pull_``      FF     +207.4       +207.0       -172.2       -172.3
+``ahb_``       FF     +892.0       +891.7       -172.1       -172.1
+============== ====== ============ ============ ============ ============
+
 Timing models
 -------------
 
@@ -277,14 +340,14 @@ registers from its clock pin:
 ========= ============== ==============
 Corner    ``core_clk``   ``fab_clk``
 ========= ============== ==============
-SS        333 ps         357 ps
-TT        245 ps         253 ps
-FF        199 ps         196 ps
+SS        342 ps         354 ps
+TT        252 ps         251 ps
+FF        205 ps         194 ps
 ========= ============== ==============
 
 These are the mean arrivals that sign-off measured on the layout of release
-1.2 (run signoff-1.2). Release 1.0 measured 332, 244 and 198 ps for
-``core_clk``.
+1.3 (run signoff-1.3). Release 1.2 measured 333, 245 and 199 ps for
+``core_clk`` and 357, 253 and 196 ps for ``fab_clk``.
 
 Resets
 ------

@@ -613,7 +613,10 @@ shift     1             free        both 10 ns (100 MHz), same waveform
 ========= ============= =========== ==========================================
 
 In ``shift`` the enable has an input delay, so its buffer tree and the change
-from shift to capture are timed and held to the transition limit.
+from shift to capture are timed and held to the transition limit. The layout
+repairs in a flow mode that equals ``func``, and adds ``shift`` at both
+corners once the clock tree is built, so the enable tree is timed at 10 ns
+there and never at the functional clock.
 
 Full scan uses eight chains of near equal length. At depth 48 the 7,533 flops
 outside the reset synchronizers give about 940 per chain, and the first
@@ -911,9 +914,28 @@ sign-off run of release 1.2 failed on the outline goal and the abstract
 (run layout-1.2). The flow therefore takes the core size from the settings
 (``core_size``) and every signal pin, shape for shape, from the released
 abstract, so the release 1.2 floorplan is 53.2% full and the placed core
-55.8%, above the 3-point band around 52% that the floorplan check used to
-apply. With ``core_size`` set, that check holds the core to the frozen size
-instead, and the utilization check keeps its band of 50% to 56%.
+55.8%, above the 3-point band around 52% that the floorplan check applies to
+the detailed placement DEF. The floorplan check holds both the frozen core
+size and that band.
+
+Release 1.3 keeps the RTL and recovers area in the layout alone (run
+area-1.3). The placed bound of 55.0% is 219 um2 under release 1.2's placed
+cells. We get 68 um2 of it, and the routed goal of 6,148 um2, as follows:
+
+- The flow mode holds ``scan_en`` at 0, as ``func`` does. The layout times
+  the scan_en tree in its shift scenes once the tree is built.
+- Global placement keeps none of its repairs, and scan_en gets a clustered
+  tree of its own before electrical repair (settings, Placement).
+- Area is given back only on paths with time in hand: above 30 ps at
+  placement, the routed round's 25 ps aim and 5 ps for the tree, and above
+  35 ps in the routed round, its aim and 10 ps for legalization and the
+  nets routed again. The aims themselves stay the goal of +20 ps plus the
+  5 ps measured between the layout and sign-off on release 1.2.
+
+The placed core is 55.52%, 0.52 points over the bound. Placement's timing
+repair of the lookup path (318 um2) and its electrical repair under the
+100 ps limit at SS (363 um2) take what is left, and moving them past
+placement added more area after the tree in every trial.
 
 Verification
 ------------

@@ -231,3 +231,23 @@ figures of the last recorded sign-off run.
      - 0
      - 40,929 cells
      - 27,349
+   * - `area-1.3 <area-1.3.rst>`_
+     - eba4b3c to 8ead7e6
+     - area table of releases 1.0 and 1.2, 21 trial layouts on the frozen outline (placement to sign-off timing), placed share 54.50% to 55.77%
+     - +2.4 to +47.1 (flow), +37.5 and +56.5 (sign-off)
+     - 0
+     - +6.6 to +8.6 (flow)
+     - 0
+     - 0 (router)
+     - 5,737 to 6,083 um2 placed cells
+     - 27,349
+   * - `signoff-1.3 <signoff-1.3.rst>`_
+     - 8ead7e6
+     - sign-off of release 1.3 (PASS; floorplan check's bound listed as pending)
+     - +37.5
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 38,786 cells
+     - 27,349

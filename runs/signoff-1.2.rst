@@ -101,11 +101,14 @@ hold, SS         ``wbb_index[2]``             ``u_conflict.wbb_event_index_q[2]`
 ================ ============================ ====================================== ===========
 
 The decision-cycle compare, ``upd_data`` into ``u_conflict.wbb_ready_q``,
-the worst path at the tree in run trial-1.2 (+5.0 ps on placement
-parasitics), reads +34.9 ps in a timing session of the router on the
-sign-off's parasitics with the constraints read after them. That session, a
-scratch script that is not kept, read the worst path 0.4 ps above sign-off. So
-no RTL change was needed for it.
+was the worst path at the tree in run trial-1.2 (+5.0 ps on placement
+parasitics). A scratch script that was not kept read it at +34.9 ps on the
+sign-off's parasitics, and that figure has no kept source. The kept target
+``make path-report PATH_FROM='upd_data*' PATH_TO='u_conflict.wbb_ready_q*/D'``,
+run later on this build, reads +34.2 ps through ``upd_data[36]``, where the
+sign-off's own setup report has the same path at +34.3 ps. The scratch script
+took another reference register for the port budgets than sign-off. No RTL
+change was needed for the path.
 
 Figures beside release 1.1
 --------------------------

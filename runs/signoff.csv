@@ -15,19 +15,19 @@ otoro_srg,bench_skid_hold_longest_cycles,64
 otoro_srg,bench_skid_hold_max_cycles,15
 otoro_srg,bench_snoop_rate_permille,1000
 otoro_srg,bench_stage_reset_both,6
-otoro_srg,cell_area_um2,6326.7
+otoro_srg,cell_area_um2,6099.12
 otoro_srg,core_area_um2,27349.2
 otoro_srg,die_area_um2,29284.5
 otoro_srg,excepted_endpoints,638
 otoro_srg,exceptions,9
-otoro_srg,hold_slack_ns,0.007729
+otoro_srg,hold_slack_ns,0.007587
 otoro_srg,max_delays_ns,1.176
 otoro_srg,period_ns,1.176
-otoro_srg,power_mw,82.5782
-otoro_srg,setup_slack_ns,0.025863
+otoro_srg,power_mw,82.4759
+otoro_srg,setup_slack_ns,0.0375
 otoro_srg,synth_cells,29023
 otoro_srg,timed_endpoints,44046
-otoro_srg,wire_length_um,358510
+otoro_srg,wire_length_um,359623
 otoro_srg_eco,bench_dirty_rate_permille,1000
 otoro_srg_eco,bench_skid_hold_longest_cycles,62
 otoro_srg_eco,bench_skid_hold_max_cycles,14
