@@ -251,3 +251,13 @@ figures of the last recorded sign-off run.
      - 0
      - 38,786 cells
      - 27,349
+   * - `release-1.3 <release-1.3.rst>`_
+     - c1ae36b
+     - release run of release 1.3 (PASS)
+     - +37.5
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 38,786 cells
+     - 27,349

@@ -40,7 +40,7 @@ commands name the commit, because a new clone may not carry the release tags.
 | 1.0 | 1e8c552 (`release-1.0`) | `git checkout 1e8c552 && make signoff` | signoff-fifth, release-1.0 | `build/handoff/` |
 | 1.1 | 78f2dcd (`release-1.1`) | `git checkout 78f2dcd && make signoff` | signoff-1.1, release-1.1 | `build/eco/handoff/` |
 | 1.2 | eca8ef1 (`release-1.2`) | `git checkout eca8ef1 && make signoff` | signoff-1.2, release-1.2 | `build/handoff/` |
-| 1.3 | tag `release-1.3`, with the flow, checks and RTL of 8ead7e6 | `git checkout 8ead7e6 && make signoff` | area-1.3, signoff-1.3, release-1.3 | `build/handoff/` |
+| 1.3 | c1ae36b (`release-1.3`), flow, checks and RTL of 8ead7e6 | `git checkout 8ead7e6 && make signoff` | area-1.3, signoff-1.3, release-1.3 | `build/handoff/` |
 
 Release 1.1's LEF, which is byte-equal to release 1.0's, is kept as the
 block's released abstract in `handoff/otoro_srg.lef` (integration notes,
