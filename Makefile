@@ -1,5 +1,7 @@
 TOP := otoro_srg
+# One database is signed off at both grades, 850 MHz and 900 MHz.
 CONFIG := signoff/$(TOP).toml
+CONFIG_900 := signoff/$(TOP)_900.toml
 SDC := constraints/$(TOP).sdc
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export SDC
@@ -105,21 +107,27 @@ picture: $(LAYOUT_PICTURE)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 
+# Both grades run even when the first fails, so that one run shows every miss.
 signoff: all
 	$(FLOORPLAN_CHECK)
 	$(FINAL_FLOORPLAN_CHECK)
 	$(MAKE) checks
-	signoff run $(CONFIG) $(SIGNOFF_FLAGS)
+	status=0; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(CONFIG_900) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
 
 # CI
 # The flow runs through detailed placement and scan stitching. Its gates and the
 # floorplan check are each seen to reject a bad input in every run.
 ci:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
+	signoff run $(CONFIG_900) --only lock,design,bench --out $(BUILD)/signoff-ci-900
 	$(MAKE) place
 	$(MAKE) layout-gates-bad
 	$(MAKE) equivalence-placed
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+	signoff run $(CONFIG_900) --early $(PLACED_DEF) --out $(BUILD)/signoff-early-900
 	$(FLOORPLAN_CHECK)
 	! $(MAKE) layout-check-bad
 	$(MAKE) check-scan check-reset check-slvt check-utilization SCAN_NETLIST=$(PLACED_NETLIST) SCAN_CHAIN_FILE=$(SCAN_CHAINS) \

@@ -15,13 +15,25 @@ if {$mode ni {func shift flow}} {
   error "otoro_srg.sdc: unknown mode $mode"
 }
 
+# CORE PERIOD
+# Each grade's sign-off modes set CORE_PERIOD_PS (1176 at 850 MHz, 1111 at 900 MHz).
+# Synthesis and layout set none and build at the faster grade's period, so that one
+# database serves both grades. The crossing and reset bounds of one period follow it.
+set core_period 1111
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+  set core_period $::env(CORE_PERIOD_PS)
+}
+if {$core_period ni {1111 1176}} {
+  error "otoro_srg.sdc: core period $core_period ps is neither grade's"
+}
+
 # CLOCKS
 if {$mode eq "shift"} {
   create_clock -name core_clk -period 10000 -waveform {0 5000} [get_ports core_clk]
   create_clock -name fab_clk -period 10000 -waveform {0 5000} [get_ports fab_clk]
   set_clock_uncertainty -setup 75 [get_clocks {core_clk fab_clk}]
 } else {
-  create_clock -name core_clk -period 1176 [get_ports core_clk]
+  create_clock -name core_clk -period $core_period [get_ports core_clk]
   create_clock -name fab_clk -period 2500 [get_ports fab_clk]
   set_clock_uncertainty -setup 35 [get_clocks core_clk]
   set_clock_uncertainty -setup 75 [get_clocks fab_clk]
@@ -140,7 +152,7 @@ if {$mode eq "shift"} {
 } else {
   # The reset pins are asynchronous and reach only their reset synchronizers, which
   # sample assertion and release alike. One core period bounds the wire.
-  set_max_delay 1176 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
   # No hold check on the asynchronous reset pins
   set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
 }
@@ -150,13 +162,13 @@ if {$mode ne "shift"} {
   # Fabric to core: reg_req enters a two-flop synchronizer, and the address, write
   # flag and write data it qualifies stay stable while it is up. One core period
   # bounds the skew between the bits.
-  set_max_delay 1176 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
   # No hold check between the asynchronous fabric and core clocks
   set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 
   # Core to fabric: reg_ack and core_up enter two-flop synchronizers, and the read
   # data stays stable while reg_ack is up. Bounded as the other direction.
-  set_max_delay 1176 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
   # No hold check between the asynchronous core and fabric clocks
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 }

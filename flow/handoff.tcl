@@ -12,8 +12,8 @@ read_cell_libraries $corner
 read_db $::env(BACKEND_DIR)/10_eco.odb
 
 # CONSTRAINTS
-# A session writes either the timing view of one corner or the standalone SDC of one mode
-# at the slow corner. The timing view takes the functional mode without the port driving
+# A session writes either the timing view of one corner or the standalone SDC of one grade
+# and mode at the slow corner. The timing view takes the functional mode without the port driving
 # cells, because the model would otherwise count the driver from the slow library into
 # every arc.
 set ::clock_tree_built 1
@@ -49,8 +49,9 @@ proc write_standalone_sdc {file title} {
 }
 
 if {[info exists ::env(HANDOFF_MODE)]} {
-  write_standalone_sdc $out/otoro_srg_$::env(HANDOFF_MODE).sdc \
-    "otoro_srg constraints, $::env(HANDOFF_MODE) mode, slow corner derates"
+  set grade $::env(HANDOFF_GRADE)
+  write_standalone_sdc $out/otoro_srg_${grade}_$::env(HANDOFF_MODE).sdc \
+    "otoro_srg constraints, $grade MHz grade (core clock $::env(CORE_PERIOD_PS) ps), $::env(HANDOFF_MODE) mode, slow corner derates"
   exit
 }
 write_standalone_sdc $out/otoro_srg_view_$corner.sdc \

@@ -43,8 +43,8 @@ puts [exec cat $reports/global_route_timing.rpt]
 write_db $::env(BACKEND_DIR)/8_global_route.odb
 
 # A layout that misses setup by more than 5% of the core period stops here for repair,
-# because detailed routing takes most of the run.
-set setup_floor -59.0
+# because detailed routing takes most of the run. The SDC leaves its core period in core_period.
+set setup_floor [expr {-0.05 * $::core_period}]
 set worst [sta::worst_slack_cmd max]
 if {[sta::time_sta_ui $worst] < $setup_floor} {
   error [format "setup slack %.1f ps after global route is below %.1f ps" [sta::time_sta_ui $worst] $setup_floor]
