@@ -242,7 +242,12 @@ proc open_signoff_timing {database signoff} {
   trace add execution source leave keep_signoff_references
   set ::env(SIGNOFF_MODE) func
   set ::env(SIGNOFF_ROLE) slow
+  set ::reference_arrivals {}
+  rename ::set_output_delay ::router_output_delay
+  rename ::signoff_output_delay ::set_output_delay
   read_sdc $::env(SDC)
+  rename ::set_output_delay ::signoff_output_delay
+  rename ::router_output_delay ::set_output_delay
   trace remove execution source leave keep_signoff_references
   if {[info commands ::router_mean_arrival] ne ""} {
     rename ::at_mean_arrival {}
@@ -256,7 +261,53 @@ proc open_signoff_timing {database signoff} {
 
   set_propagated_clock [all_clocks]
   read_spef $spef
+  dict for {key arrival} $::reference_arrivals {
+    lassign $key pin side
+    if {abs([reference_arrival $pin $side] - $arrival) > 0.01} {
+      error "the clock arrival at [get_full_name $pin] moved after the output budgets were set"
+    }
+  }
   return [dict create references $references router $::router_references]
+}
+
+# OUTPUT BUDGETS
+# Sign-off's timer takes the clock at an output budget's reference pin from the
+# same side as the data, late for setup and early for hold, with no reconvergence
+# credit. The router takes the other side with the credit, which put output ports
+# up to 45 ps under sign-off's slack. Each such budget is therefore set against the
+# clock edge, less the reference pin's arrival on the side that it bounds.
+proc signoff_output_delay {args} {
+  set at [lsearch -exact $args -reference_pin]
+  if {$at < 0} {
+    return [router_output_delay {*}$args]
+  }
+  if {"-clock_fall" in $args} {
+    error "an output budget with -reference_pin and -clock_fall is not read as sign-off reads it"
+  }
+  set pin [lindex $args $at+1]
+  set args [lreplace $args $at $at+1]
+  set sides {}
+  foreach side {max min} {
+    if {"-$side" in $args} {
+      lappend sides $side
+    }
+  }
+  if {![llength $sides]} {
+    set sides {max min}
+  }
+  set args [lsearch -all -inline -not -regexp $args {^-(max|min)$}]
+  set delay [lindex $args end-1]
+  foreach side $sides {
+    set arrival [reference_arrival $pin $side]
+    dict set ::reference_arrivals [list $pin $side] $arrival
+    router_output_delay -$side {*}[lreplace $args end-1 end-1 [expr {$delay - $arrival}]]
+  }
+}
+
+# Rise arrival of the clock at a register clock pin, from the clock's rising edge
+proc reference_arrival {pin side} {
+  set clock [lindex [get_property $pin clocks] 0]
+  return [expr {[get_property $pin arrival_${side}_rise] - [sta::time_sta_ui [lindex [$clock waveform] 0]]}]
 }
 
 # Reference register of each clock, from sign-off's timing record of SS in func mode

@@ -37,6 +37,13 @@ puts $report "$::env(PATH_DATABASE) on $::env(AREA_SIGNOFF_DIR)/parasitics/SS.sp
 dict for {clock pin} [dict get $timing references] {
   puts $report "Port budgets of $clock count from $pin, as in sign-off."
 }
+dict for {key arrival} $::reference_arrivals {
+  lassign $key pin side
+  if {$side eq "max"} {
+    puts $report [format "Output budgets count from the late clock arrival at %s, %.1f ps, as sign-off's timer takes it." \
+      [get_full_name $pin] $arrival]
+  }
+}
 close $report
 report_checks -path_delay max -from $from -to $to -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
   >> $::env(PATH_REPORT)
