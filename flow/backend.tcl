@@ -189,7 +189,7 @@ proc mean_latency {pins} {
 # at FF. Afterwards a hold buffer that drives more than one pin, a pin that is not a
 # register's data pin or another hold cell, or a memory pin, becomes a BUFx2.
 proc repair_hold {margin} {
-  global hold_cells hold_extra_slow hold_cell_fallback
+  global hold_cells hold_extra_slow
   foreach mode {flow shift} {
     set_mode $mode
     set_clock_uncertainty -hold [expr {10.0 + $hold_extra_slow}] [get_clocks {core_clk fab_clk}]
@@ -200,6 +200,30 @@ proc repair_hold {margin} {
   repair_hold_ends $margin
   set_dont_use $hold_lib_cells
 
+  # The swapped cells are faster, so the ends behind them are repaired again without
+  # hold buffers. That repair may hang a heavier buffer on a hold cell, so the swap and
+  # the repair are repeated until no hold cell drives more than a light load.
+  set swapped [swap_heavy_hold_cells]
+  for {set round 0} {$swapped && $round < 4} {incr round} {
+    repair_hold_ends $margin
+    set swapped [swap_heavy_hold_cells]
+  }
+  if {$swapped} {
+    error "hold cells still drive more than a light load after four rounds of hold repair"
+  }
+
+  # The SDC's hold uncertainty of 10 ps is restored.
+  foreach mode {flow shift} {
+    set_mode $mode
+    set_clock_uncertainty -hold 10.0 [get_clocks {core_clk fab_clk}]
+  }
+  set_mode flow
+}
+
+# Each hold cell that drives more than a light load becomes the fallback buffer.
+# Returns how many were swapped.
+proc swap_heavy_hold_cells {} {
+  global hold_cells hold_cell_fallback
   set fallback [[ord::get_db] findMaster $hold_cell_fallback]
   set kept 0
   set swapped 0
@@ -215,17 +239,7 @@ proc repair_hold {margin} {
     }
   }
   puts "Hold cells after repair: $kept on light loads, $swapped swapped to $hold_cell_fallback"
-
-  # The swapped cells are faster, so the ends behind them are repaired again without
-  # hold buffers. The SDC's hold uncertainty of 10 ps is then restored.
-  if {$swapped} {
-    repair_hold_ends $margin
-  }
-  foreach mode {flow shift} {
-    set_mode $mode
-    set_clock_uncertainty -hold 10.0 [get_clocks {core_clk fab_clk}]
-  }
-  set_mode flow
+  return $swapped
 }
 
 # A light load is one register data pin or the input of another hold or delay buffer.

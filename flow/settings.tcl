@@ -62,9 +62,13 @@ set early_groups {
 set early_root_buffer BUFx12f_ASAP7_75t_L
 
 # The data macros are clocked ahead of the stage, so that their 50 ps of hold needs no
-# padding, as far as setup into them at SS leaves the floor below in hand.
+# padding, as far as setup into them at SS stays above the floor below. The floor is
+# judged at the tree, before the repair that follows it. At 1,111 ps that repair
+# raised setup into the staging memory by 49 ps (34.8 ps at the tree, 83.7 ps in
+# sign-off), so a floor of -25 ps leaves about 24 ps once routed, where 20 ps left
+# the memory behind the registers and 495 hold cells on its data pins.
 set macro_tap_advance {fakeram7_64x256 45.0 fakeram7_256x34 19.0}
-set macro_setup_floor 20.0
+set macro_setup_floor -25.0
 set tap_feed_buffer BUFx12f_ASAP7_75t_L
 set tap_feed_distance 60.0
 set tap_delay_buffer BUFx4f_ASAP7_75t_L
