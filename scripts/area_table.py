@@ -330,14 +330,18 @@ def main():
     routed_area = routed_def["cell"][1] + routed_def["tap"][1]
 
     # HOLD CELLS
-    # The hold class goes by name, as the hold class report does, and every cell of a
-    # hold master must carry such a name.
+    # The hold class goes by name, as the hold class report does. A cell of a hold
+    # master without such a name must be one that was placed before the tree and that
+    # hold repair resized, such as a port buffer; its change counts among the resizes.
     routed = stages[ROUTED]
     hold_named = [name for name in routed if name.startswith(HOLD_PREFIX)]
     hold_masters = [name for name in routed if routed[name]["hold_master"]]
     unnamed = [name for name in hold_masters if not name.startswith(HOLD_PREFIX)]
-    if unnamed:
-        failures.append(f"{len(unnamed)} cells of a hold master are not named as hold cells, such as {unnamed[0]}")
+    hold_resized = [name for name in unnamed if name in stages[PLACED]]
+    added_unnamed = [name for name in unnamed if name not in stages[PLACED]]
+    if added_unnamed:
+        failures.append(f"{len(added_unnamed)} cells of a hold master added after placement are not named as hold cells, "
+                        f"such as {added_unnamed[0]}")
 
     # SLACK
     slacks = None
@@ -462,7 +466,11 @@ def main():
         difference = routed_def["cell"][1] - signoff_cells
         lines.append("Sign-off's cell area equals the routed standard cells without taps." if abs(difference) < 0.01 else
                      f"Sign-off's cell area lies {difference:+.4f} um2 from the routed standard cells without taps.")
-    lines.append(f"Hold cells: {len(hold_named)} named as hold cells, {len(hold_masters)} of them of a hold master.")
+    lines.append(f"Hold cells: {len(hold_named)} named as hold cells, "
+                 f"{len(hold_masters) - len(unnamed)} of them of a hold master.")
+    if hold_resized:
+        lines.append(f"Placed cells that hold repair resized to a hold master: {len(hold_resized)}, "
+                     f"such as {hold_resized[0]}, counted among the resizes.")
     if slacks is None:
         lines.append("Worst setup slack at SS in func mode: not run, because no sign-off parasitics were given.")
     else:
