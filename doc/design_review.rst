@@ -12,7 +12,9 @@ are the review of the release 1.2 plan, G-1 to G-7 a review of the release
 release 1.2, T-1 to T-3 the revised testbench on the release 1.2 RTL, and
 L-1 to L-5 the layout of release 1.2. DR-19 and DR-21 from the plan's review
 were taken up in that layout. DR-31 to DR-33 are the review of the release 1.3
-plan (area recovery on the frozen outline). The fixes
+plan (area recovery on the frozen outline), RV-4 a finding on release 1.3's
+records, and DR-34 to DR-36 the review of the release 1.4 plan (a 900 MHz
+grade of the same block). The fixes
 are in the design plan and in the Interface document. Tests are testbench runs
 (``+test=NAME``), the message and pipeline models, and flow runs, named as in
 their run records. A run marked "to be run" has not run yet, and a directed test
@@ -581,3 +583,46 @@ marked "to be written" does not exist yet.
      - The floorplan check reads the detailed placement DEF, in CI and in the
        full build alike.
      - The floorplan check in ``make ci`` and ``make signoff``
+   * - RV-4
+     - The area table read +32.0 ps on ``u_core_reset.reset_q`` to
+       ``wbb_ready``, 5.5 ps under sign-off's worst, on a path that sign-off's
+       setup report does not show.
+     - medium
+     - Sign-off times the path at +70.5 ps; its report lists five paths a
+       group. The router's timer takes the early clock arrival at an output
+       budget's reference pin and adds reconvergence credit, where sign-off's
+       takes the arrival on the data's side. The table now sets each output
+       budget against that arrival, and its check passes on release 1.3's
+       build (+37.6 ps against +37.5 ps).
+     - ``make area-table`` on release 1.3's build, commit 6e93920
+   * - DR-34
+     - Moving release 1.2's and 1.3's slacks by 65 ps puts the cache-side
+       decisions, the reset-gated readies and the clock-gate enables at -39
+       to -23 ps at 900 MHz, in four units, where the plan found only the
+       conflict unit short.
+     - high
+     - A trial of release 1.3 at 1,111 ps through the tree gives the
+       endpoint list by group, and each failing group gets its own remedy
+       that keeps the port cycle. The trial found none failing (worst
+       +26.4 ps, ``upd_data[44]`` to ``u_resp.credit_ok_q``), because repair
+       aims at the period it is given. What it found short were the staging
+       memory's tap and the area after placement, which the layout mends.
+     - run trial-900, run closure-900, sign-off at 900 MHz (run signoff-1.4)
+   * - DR-35
+     - The 900 MHz power check would run the workload at the design file's
+       1.176 ns, 5.9% from the SDC's period, so power and IR drop fail and
+       the power goal is never measured.
+     - medium
+     - The 900 MHz configuration reads ``design_900.json``, equal to
+       ``design.json`` but for ``core_clk``'s period and target of 1.111 ns.
+     - the power figure of the 900 MHz sign-off (runs trial-900 and
+       signoff-1.4)
+   * - DR-36
+     - The 850 MHz configuration kept release 1.3's goals of 6,148 um2 and
+       82.58 mW, so a closure at 6,250 um2 and 82.8 mW would pass at 900 MHz
+       and fail at 850 MHz.
+     - medium
+     - Both configurations list their goals in full, with ``cell_area_um2``
+       at most 6,326.7 um2 and ``power_mw`` at most 82.98 mW at 850 MHz and
+       87.8 mW at 900 MHz.
+     - both sign-off runs' goal tables (run signoff-1.4)

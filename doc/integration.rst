@@ -26,8 +26,10 @@ otoro_srg_FF.lib           timing model at the fast corner                      
 otoro_srg_view_SS.sdc      constraints the SS model was written from            written in the SS model's session
 otoro_srg_view_TT.sdc      constraints the TT model was written from            written in the TT model's session
 otoro_srg_view_FF.sdc      constraints the FF model was written from            written in the FF model's session
-otoro_srg_func.sdc         standalone constraints, functional mode              write_sdc after the block's SDC, slow role
-otoro_srg_shift.sdc        standalone constraints, shift mode                   write_sdc after the block's SDC, slow role
+otoro_srg_850_func.sdc     standalone constraints, 850 MHz, functional mode     write_sdc after the block's SDC, slow role
+otoro_srg_850_shift.sdc    standalone constraints, 850 MHz, shift mode          write_sdc after the block's SDC, slow role
+otoro_srg_900_func.sdc     standalone constraints, 900 MHz, functional mode     write_sdc after the block's SDC, slow role
+otoro_srg_900_shift.sdc    standalone constraints, 900 MHz, shift mode          write_sdc after the block's SDC, slow role
 otoro_srg.v                scan-inserted netlist, with fill and decap cells     netlist writer, SS session
 otoro_srg.spef             parasitics of the routed block (one set of RC rules) extraction with the kit's rules, SS session
 scan_chains.txt            the eight chains, scan_in to scan_out, cell by cell  the scan restitch stage
@@ -43,9 +45,14 @@ arrival of the block's registers. The derates are those of the slow corner
 (late cell derate 1.092 with the aging). At the fast and typical corners the
 late cell derate is 1.05.
 
-The view SDC files are the functional mode without ``set_driving_cell``,
-because the model would otherwise count the slow library's driver into
-every arc.
+Each grade's files differ only in the core period and the one-period bounds
+of the crossings and reset pins that follow it. The shift mode files of the
+two grades are the same but for their title line, because shift runs at
+100 MHz in both.
+
+The view SDC files are the functional mode at 900 MHz without
+``set_driving_cell``, because the model would otherwise count the slow
+library's driver into every arc.
 
 The abstract writer puts a comment line with its own name and version at the
 top of the LEF, and the hand-off stage drops it, so the LEF changes only with
@@ -201,6 +208,85 @@ Group          Corner Setup block  Setup model  Hold block   Hold model
 ``cdat_``      FF     +89.8        +89.5        -178.2       -178.3
 ``pull_``      FF     +207.4       +207.0       -172.2       -172.3
 ``ahb_``       FF     +892.0       +891.7       -172.1       -172.1
+============== ====== ============ ============ ============ ============
+
+Release 1.4
+-----------
+
+Release 1.4 is a new layout of release 1.2's RTL, built at 1,111 ps and
+signed off at both core clock grades, 850 MHz and 900 MHz (runs trial-900,
+closure-900 and signoff-1.4). One database, one LEF and one set of timing
+models serve both grades. The NIC top reads the standalone SDC of its grade:
+
+========== ================================ ===============================
+Grade      Functional mode                  Shift mode
+========== ================================ ===============================
+850 MHz    ``otoro_srg_850_func.sdc``       ``otoro_srg_850_shift.sdc``
+900 MHz    ``otoro_srg_900_func.sdc``       ``otoro_srg_900_shift.sdc``
+========== ================================ ===============================
+
+What the NIC top sees change from release 1.3:
+
+================== ==========================================================
+View               Change from release 1.3
+================== ==========================================================
+ports and protocol none: the RTL is release 1.2's
+LEF                none: sign-off holds the built LEF byte for byte to
+                   ``handoff/otoro_srg.lef`` (check rebuilt), at both grades
+SDC                one standalone file for each grade and mode, in place of
+                   one for each mode
+timing models      new, from the new layout, written with the 900 MHz
+                   constraints; the arcs do not depend on the period, so
+                   both grades use them. Every port is within the model
+                   check's 5 ps of the block (table below)
+insertion delay    the registers' mean arrival is 9 ps earlier at SS and
+                   4 ps at FF (table below)
+scan chains        the same 8 chains and 8,074 flops, stitched again by place
+netlist, GDS, SPEF the whole layout is new
+================== ==========================================================
+
+The memories' clocks against the registers' mean, on the layout's timing of
+the routed block with sign-off's parasitics (FF early, SS late with the aging
+derate, ``make tree-report`` with ``TREE_SPEF_DIR``):
+
+================================= ================ ================
+Clock pins                        FF (ps)          SS (ps)
+================================= ================ ================
+registers, mean                   185.2            365.8
+input stage and skid register     166.7            321.1
+D2H Data output entries           174.6            338.5
+write-back and staging macros     138.1 to 164.5   264.2 to 314.0
+tag macros                        161.2 to 175.5   306.1 to 344.5
+================================= ================ ================
+
+Worst slack of each port group in ps at 900 MHz, counted from the clock
+ports, on the layout of release 1.4 (``make check-models``). At 850 MHz every
+setup figure on the core clock is 65 ps higher, ``ahb_`` on the fabric clock
+stays, and hold is unchanged. Block and model differ by
+4.6 ps at most at SS and 0.4 ps at FF, and every port lies within the 5 ps
+bound.
+
+============== ====== ============ ============ ============ ============
+Group          Corner Setup block  Setup model  Hold block   Hold model
+============== ====== ============ ============ ============ ============
+``h2d_``       SS     -154.2       -158.8       -273.9       -274.0
+``d2h_rsp_``   SS     +45.2        +42.8        -275.5       -275.7
+``d2h_dat_``   SS     +78.4        +76.1        -280.0       -280.1
+``upd_``       SS     -186.9       -191.3       -281.5       -281.6
+``prb_``       SS     -178.3       -182.7       -265.5       -265.5
+``wbb_``       SS     -198.2       -202.8       -280.9       -281.1
+``cdat_``      SS     -213.5       -218.0       -279.7       -279.6
+``pull_``      SS     -101.0       -103.4       -277.2       -277.3
+``ahb_``       SS     +631.0       +630.3       -299.8       -299.8
+``h2d_``       FF     +147.3       +147.2       -174.3       -174.4
+``d2h_rsp_``   FF     +296.7       +296.3       -168.1       -168.2
+``d2h_dat_``   FF     +311.6       +311.5       -174.2       -174.2
+``upd_``       FF     +72.1        +71.8        -174.4       -174.5
+``prb_``       FF     +76.7        +76.6        -164.9       -165.0
+``wbb_``       FF     +68.3        +67.9        -174.3       -174.3
+``cdat_``      FF     +58.8        +58.6        -174.5       -174.4
+``pull_``      FF     +157.4       +157.1       -171.9       -172.0
+``ahb_``       FF     +892.4       +892.2       -169.7       -169.7
 ============== ====== ============ ============ ============ ============
 
 Timing models

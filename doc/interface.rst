@@ -36,7 +36,7 @@ Clocks, resets and test
 ============== ===== ===== ====== ==============================================
 Port           Dir   Width Clock  Meaning
 ============== ===== ===== ====== ==============================================
-core_clk       in    1            core clock, 850 MHz
+core_clk       in    1            core clock, 850 MHz (900 MHz grade)
 fab_clk        in    1            fabric clock, 400 MHz, asynchronous to core_clk
 core_rst_n     in    1     async  core reset, active low
 fab_rst_n      in    1     async  fabric reset, active low

@@ -4,8 +4,8 @@ Otoro-SRG design plan
 Otoro-SRG answers host snoops for the device cache of a CXL Type-1 SmartNIC.
 The NIC carries one instance, which serves a 256 KB, 8-way cache of 64-byte
 lines (512 sets). The block is built in ASAP7 for a ten-year grade, with the
-core clock at 850 MHz and the control port on a 400 MHz fabric clock,
-asynchronous to it. What is seen at its ports and registers is specified in
+core clock at 850 MHz, or at 900 MHz in the faster grade, and the control port
+on a 400 MHz fabric clock, asynchronous to it. What is seen at its ports and registers is specified in
 the interface document, and this plan covers how the block is built.
 
 We implement it as one flat level, ``otoro_srg``, with no hardened partition.
@@ -518,8 +518,17 @@ Clocks
 Clock      Frequency                         Period    Setup uncertainty Hold uncertainty
 ========== ================================= ========= ================= ================
 core_clk   850 MHz                           1.176 ns  35 ps             10 ps
+core_clk   900 MHz, the faster grade         1.111 ns  35 ps             10 ps
 fab_clk    400 MHz, asynchronous to core_clk 2.500 ns  75 ps             10 ps
 ========== ================================= ========= ================= ================
+
+Release 1.4 signs one database off at both core clock grades. The SDC takes
+the core period from ``CORE_PERIOD_PS``, which each grade's sign-off modes
+set, and the crossing and reset bounds of one period follow it. Synthesis and
+layout build at 1,111 ps, so that the block meets the 850 MHz grade with
+65 ps more on every path. The port budgets stay in picoseconds, so every
+register-to-port path loses the same 65 ps at 900 MHz, and the port register
+window is 55.6 ps there.
 
 The two domains meet only in the register handshake and in the core "up"
 status, which is high while the core is out of reset (the mirror clear does
@@ -936,6 +945,16 @@ The placed core is 55.52%, 0.52 points over the bound. Placement's timing
 repair of the lookup path (318 um2) and its electrical repair under the
 100 ps limit at SS (363 um2) take what is left, and moving them past
 placement added more area after the tree in every trial.
+
+Release 1.4 keeps release 1.3's RTL and closes it at 900 MHz in the layout.
+The trial at 1,111 ps (run trial-900) met setup with +26.4 ps, because the
+repair steps aim at the period that they are given, so none of the RTL
+remedies for the cache-side decisions, the reset-gated readies and the clock
+gate enables was needed. It did pad the staging memory's 256 write data pins
+with 495 hold cells: the memory's tap gave up its advance to a setup floor
+judged before the repair after the tree. That floor is now -25 ps at the
+tree, which the repair raises to about +24 ps, and hold repair ends with no
+hold cell on a heavy load (run closure-900). The placed core is 55.57%.
 
 Verification
 ------------

@@ -261,3 +261,33 @@ figures of the last recorded sign-off run.
      - 0
      - 38,786 cells
      - 27,349
+   * - `trial-900 <trial-900.rst>`_
+     - 36afd04
+     - release 1.3's RTL and flow at 1,111 ps, routed; sign-off slack, clocks, power and placement at 900 MHz
+     - +26.4 (900 MHz), +91.4 (850 MHz)
+     - 0
+     - +6.4
+     - 0
+     - 0 (router)
+     - 39,042 cells and taps placed
+     - 27,349
+   * - `closure-900 <closure-900.rst>`_
+     - 8622bfa, 7029da6
+     - three routed attempts on the staging memory's tap and hold repair, sign-off slack and placement at 900 MHz
+     - +26.4 to +28.2 (900 MHz)
+     - 0
+     - +7.1 to +7.8
+     - 0
+     - 0 (router)
+     - 39,042 cells and taps placed
+     - 27,349
+   * - `signoff-1.4 <signoff-1.4.rst>`_
+     - 7029da6
+     - sign-off of release 1.4 at 850 MHz and at 900 MHz (PASS under both; floorplan check's bound listed as pending)
+     - +91.4 (850 MHz), +26.4 (900 MHz)
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 39,268 cells
+     - 27,349
