@@ -291,3 +291,13 @@ figures of the last recorded sign-off run.
      - 0
      - 39,268 cells
      - 27,349
+   * - `release-1.4 <release-1.4.rst>`_
+     - 0c90c34
+     - release runs of release 1.4 at 850 MHz and at 900 MHz (PASS under both)
+     - +91.4 (850 MHz), +26.4 (900 MHz)
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 39,268 cells
+     - 27,349

@@ -20,9 +20,9 @@ freeze). The review of the plan is in
 that places the block are in [doc/integration.rst](doc/integration.rst), and
 every run that decided something is in [runs/](runs/runs.rst).
 
-**Status: release 1.4, signed off at 850 MHz and at 900 MHz (run
-signoff-1.4, SIGNOFF PASS under both configurations), with the floorplan
-check's utilization bound missed and listed.** Release 1.4 is release 1.3's
+**Status: release 1.4, signed off at 850 MHz and at 900 MHz (runs
+signoff-1.4 and release-1.4, SIGNOFF PASS under both configurations), with
+the floorplan check's utilization bound missed and listed.** Release 1.4 is release 1.3's
 RTL built at 1,111 ps on the same outline, pins, power grid and LEF, and one
 routed database serves both grades. The core period comes from a variable
 that each grade's sign-off modes set, `signoff/otoro_srg.toml` (850 MHz) and
@@ -47,7 +47,7 @@ commands name the commit, because a new clone may not carry the release tags.
 | 1.1 | 78f2dcd (`release-1.1`) | `git checkout 78f2dcd && make signoff` | signoff-1.1, release-1.1 | `build/eco/handoff/` |
 | 1.2 | eca8ef1 (`release-1.2`) | `git checkout eca8ef1 && make signoff` | signoff-1.2, release-1.2 | `build/handoff/` |
 | 1.3 | c1ae36b (`release-1.3`), flow, checks and RTL of 8ead7e6 | `git checkout 8ead7e6 && make signoff` | area-1.3, signoff-1.3, release-1.3 | `build/handoff/` |
-| 1.4 | tag `release-1.4`, flow, checks and RTL of 7029da6 | `git checkout 7029da6 && make signoff` (both grades) | trial-900, closure-900, signoff-1.4, release-1.4 | `build/handoff/` |
+| 1.4 | 0c90c34 (`release-1.4`), flow, checks and RTL of 7029da6 | `git checkout 7029da6 && make signoff` (both grades) | trial-900, closure-900, signoff-1.4, release-1.4 | `build/handoff/` |
 
 Release 1.1's LEF, which is byte-equal to release 1.0's, is kept as the
 block's released abstract in `handoff/otoro_srg.lef` (integration notes,
@@ -132,7 +132,7 @@ whose routed DEF is byte-equal), beside release 1.3's
 | Mutants and coverage | at least release 1.3's | 27 of 30 and 19 of 20; 100% lines, 99.4% branches | 27 of 30 and 19 of 20; 100% lines, 99.4% branches | same |
 | DRC, LVS, routing | no error beyond a stock block's | pass; 0 router violations | pass; 0 router violations | same |
 | Abstract | release 1.1's LEF | byte-equal (sign-off check rebuilt) | same | same |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (signoff-1.4, 29 checks) | SIGNOFF PASS (signoff-1.4, 29 checks) | SIGNOFF PASS (signoff-1.3, release-1.3) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (signoff-1.4, 29 checks; release-1.4, 30 checks) | SIGNOFF PASS (signoff-1.4, 29 checks; release-1.4, 30 checks) | SIGNOFF PASS (signoff-1.3, release-1.3) |
 
 The hold buffers by class on the final database (`make check-hold-classes`):
 
