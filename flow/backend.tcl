@@ -32,14 +32,66 @@ proc read_corner_libraries {} {
 # Reads the SDC into MODE for the slow corner and into MODE_fast for the fast one.
 # sdc_mode, where given, sets SIGNOFF_MODE, and without it the SDC gives its flow mode.
 proc read_mode_constraints {mode {sdc_mode ""}} {
+  set prefix [expr {$mode eq "flow" ? "" : "${mode}_"}]
   foreach {suffix role} {{} slow _fast fast} {
     if {$sdc_mode ne ""} {
       set ::env(SIGNOFF_MODE) $sdc_mode
     }
     set ::env(SIGNOFF_ROLE) $role
-    read_sdc -mode $mode$suffix $::env(SDC)
-    unset -nocomplain ::env(SIGNOFF_MODE) ::env(SIGNOFF_ROLE)
+    set ::reading_scene $prefix$role
+    rename ::set_output_delay ::router_output_delay
+    rename ::scene_output_delay ::set_output_delay
+    set failed [catch {read_sdc -mode $mode$suffix $::env(SDC)} message options]
+    rename ::set_output_delay ::scene_output_delay
+    rename ::router_output_delay ::set_output_delay
+    unset -nocomplain ::env(SIGNOFF_MODE) ::env(SIGNOFF_ROLE) ::reading_scene
+    if {$failed} {
+      return -options $options $message
+    }
   }
+}
+
+# OUTPUT BUDGETS
+# The router's timer takes the clock at an output budget's reference pin from its early
+# side, with reconvergence credit, where sign-off takes the side of the data, late for
+# setup and early for hold. That read the outputs up to 45 ps short of sign-off, and
+# repair then mended paths that sign-off finds in hand. Once the scene of the mode
+# being read exists, each such budget is set against the clock edge less the reference
+# pin's arrival on the side that it bounds, at that scene's corner. Until then the
+# budget keeps its reference pin, and each stage reads the constraints again before
+# it repairs.
+proc scene_output_delay {args} {
+  set at [lsearch -exact $args -reference_pin]
+  set scenes [lmap scene [sta::scenes] {$scene name}]
+  if {$at < 0 || $::reading_scene ni $scenes} {
+    return [router_output_delay {*}$args]
+  }
+  if {"-clock_fall" in $args} {
+    error "an output budget with -reference_pin and -clock_fall is not read as sign-off reads it"
+  }
+  set pin [lindex $args $at+1]
+  set args [lreplace $args $at $at+1]
+  set sides [lmap side {max min} {expr {"-$side" in $args ? $side : [continue]}}]
+  if {[llength $sides] != 1} {
+    error "an output budget with -reference_pin must give exactly one of -max and -min"
+  }
+  set side [lindex $sides 0]
+  set at [lsearch -exact $args -$side]
+  set delay [lindex $args $at+1]
+  set arrival [scene_clock_arrival $pin $::reading_scene $side]
+  router_output_delay {*}[lreplace $args $at+1 $at+1 [expr {$delay - $arrival}]]
+}
+
+# Early (min) or late (max) arrival of the rising clock edge at a register clock pin
+proc scene_clock_arrival {pin scene side} {
+  set clock [get_name [lindex [get_property $pin clocks] 0]]
+  with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+  set head "($clock ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no rising arrival of $clock at [get_full_name $pin] in scene $scene"
+  }
+  return [expr {$side eq "max" ? $late : $early}]
 }
 
 proc define_mode_scenes {mode prefix} {
