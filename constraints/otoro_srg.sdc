@@ -172,3 +172,14 @@ if {$mode ne "shift"} {
   # No hold check between the asynchronous core and fabric clocks
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 }
+
+# SPARE CELLS
+if {$mode ne "shift"} {
+  # The spare flops' clock gates have their enables tied low, so outside shift mode
+  # the flops never clock and the scan inputs behind them see no launch. One core
+  # period bounds those wires, which shift mode times with the flops clocked.
+  set spare_outputs [get_pins -quiet spare_*_flop_*/QN]
+  if {[llength $spare_outputs]} {
+    set_max_delay $core_period -from $spare_outputs
+  }
+}

@@ -213,12 +213,15 @@ proc destroy_wires {insts} {
   return [dict size $nets]
 }
 
-# Register clock pins of one clock and kind (registers or macros), clock gates left out
+# Register clock pins of one clock and kind (registers or macros), clock gates left out.
+# The spare flops are left out too, because their gates hold them outside shift mode.
 proc clock_sinks {clock kind} {
+  global spare_prefix
   set sinks {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     set cell_name [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match ICG* $cell_name] || [string match fakeram* $cell_name] != ($kind eq "macros")} {
+    if {[string match ICG* $cell_name] || [string match fakeram* $cell_name] != ($kind eq "macros")
+        || [string match ${spare_prefix}_* [get_full_name [get_cells -of_objects $pin]]]} {
       continue
     }
     lappend sinks $pin

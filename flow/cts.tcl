@@ -315,7 +315,7 @@ proc nearest_tree_leaf {x y excluded} {
       continue
     }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       continue
     }
     foreach load [$net getITerms] {

@@ -31,7 +31,10 @@ $(LAYOUT_DIR)/2_pdn.odb: $(call stamp,layout-pdn,flow/pdn.tcl $(LAYOUT_SHARED)) 
 $(LAYOUT_DIR)/3_scan_swap.odb: $(call stamp,layout-scan-swap,flow/scan_swap.tcl $(LAYOUT_SHARED)) $(LAYOUT_DIR)/2_pdn.odb
 	$(call layout_stage,scan_swap,3_scan_swap)
 
-$(LAYOUT_DIR)/4_place_global.odb: $(call stamp,layout-place-global,flow/place_global.tcl $(LAYOUT_SHARED)) $(LAYOUT_DIR)/3_scan_swap.odb
+$(LAYOUT_DIR)/3_1_spares.odb: $(call stamp,layout-spares,flow/spares.tcl $(LAYOUT_SHARED)) $(LAYOUT_DIR)/3_scan_swap.odb
+	$(call layout_stage,spares,3_1_spares)
+
+$(LAYOUT_DIR)/4_place_global.odb: $(call stamp,layout-place-global,flow/place_global.tcl $(LAYOUT_SHARED)) $(LAYOUT_DIR)/3_1_spares.odb
 	$(call layout_stage,place_global,4_place_global)
 
 $(LAYOUT_DIR)/5_scan_stitch.odb $(SCAN_CHAINS) &: $(call stamp,layout-scan-stitch,flow/scan_stitch.tcl flow/scan.tcl $(LAYOUT_SHARED)) $(LAYOUT_DIR)/4_place_global.odb

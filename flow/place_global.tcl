@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] platform.tcl]
 
-open_stage $::env(LAYOUT_DIR)/3_scan_swap.odb
+open_stage $::env(LAYOUT_DIR)/3_1_spares.odb
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]

@@ -74,10 +74,22 @@ proc dbu {microns} {
 # no clocked check, because those pins are asynchronous and bounded by
 # set_max_delay alone.
 proc check_constraints {} {
-  global reset_ports
+  global reset_ports spare_prefix
   set bounded {}
   foreach pin [get_fanout -from [get_ports $reset_ports] -endpoints_only] {
     lappend bounded [get_full_name $pin]
+  }
+
+  # The spare flops hold outside shift mode, because their clock gates are tied off,
+  # so neither their pins nor the scan inputs behind them see a clock here. The SDC
+  # bounds the latter by a maximum delay, which this check does not count.
+  foreach flop [get_cells -quiet ${spare_prefix}_*_flop_*] {
+    foreach pin [get_pins -of_objects $flop] {
+      lappend bounded [get_full_name $pin]
+    }
+    foreach pin [get_fanout -from [get_pins [get_full_name $flop]/QN] -endpoints_only] {
+      lappend bounded [get_full_name $pin]
+    }
   }
 
   with_output_to_variable report {
@@ -89,7 +101,8 @@ proc check_constraints {} {
     if {$item eq "" || $item in $bounded} {
       continue
     }
-    if {[string match "Warning: There are * unconstrained endpoints." $item]} {
+    if {[string match "Warning: There are * unconstrained endpoints." $item]
+        || [string match "Warning: There are * unclocked register/latch pins." $item]} {
       continue
     }
     lappend findings $item

@@ -1,6 +1,12 @@
 # CLOCK OF A SCAN FLOP
+# A spare flop's gate has its enable tied low, so the timer sees no clock behind it
+# outside shift mode, and the flop takes the clock of the gate's own clock pin.
 proc flop_clock {inst} {
   set clocks [get_property [get_pins [$inst getName]/CLK] clocks]
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {![llength $clocks] && $driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set clocks [get_property [get_pins [[$driver getInst] getName]/CLK] clocks]
+  }
   if {[llength $clocks] != 1} {
     error "scan flop [$inst getName] has [llength $clocks] clocks"
   }

@@ -105,6 +105,25 @@ set setup_margin_routed 25.0
 # overshot the aim and was taken back whole.
 set recover_margin_routed 35.0
 
+# SPARE CELLS
+# Each cluster is one clock gate, two scan flops behind it and ten gates, with every
+# input on the cluster's own tie-low cell, so that a later change in metal alone can
+# use them. Every register has a spare flop of its own clock within spare_reach. The
+# band takes spare_band_rows rows, the stretch beside the tag pairs and each data
+# channel spare_block_rows, and the columns follow from the reach (doc, Floorplan).
+set spare_prefix spare
+set spare_cells {icg ICGx1_ASAP7_75t_L flop_0 SDFHx1_ASAP7_75t_L flop_1 SDFHx1_ASAP7_75t_L nand_0 NAND2xp5_ASAP7_75t_L nand_1 NAND2xp5_ASAP7_75t_L nor_0 NOR2x1_ASAP7_75t_L nor_1 NOR2x1_ASAP7_75t_L inv_0 INVx1_ASAP7_75t_L inv_1 INVx1_ASAP7_75t_L aoi AOI22x1_ASAP7_75t_L oai OAI22x1_ASAP7_75t_L xor XOR2xp5_ASAP7_75t_L buf_0 BUFx2_ASAP7_75t_L buf_1 BUFx2_ASAP7_75t_L}
+set spare_order {nand_0 nor_0 inv_0 aoi xor buf_0 icg flop_0 flop_1 buf_1 oai inv_1 nor_1 nand_1 tie}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_reach 25.0
+set spare_reach_margin 1.5
+set spare_band_rows 2
+set spare_block_rows 2
+set spare_fabric_clusters 2
+set spare_row_search 3
+set spare_slew_limit 100.0
+set spare_wire_cap 0.173323
+
 # PLACEMENT
 set place_density 0.60
 set port_buffer BUFx4_ASAP7_75t_L

@@ -21,11 +21,11 @@ AREA_SIGNOFF_DIR ?= $(AREA_BUILD)/signoff/$(TOP)
 AREA_OUT ?= $(AREA_BUILD)/area
 AREA_ENV = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) SDC=$(SDC) TOP=$(TOP) AREA_SIGNOFF_DIR=$(AREA_SIGNOFF_DIR)
 
-AREA_DATABASES = $(addprefix $(AREA_LAYOUT_DIR)/,1_floorplan.odb 2_pdn.odb 3_scan_swap.odb 4_place_global.odb \
+AREA_DATABASES = $(addprefix $(AREA_LAYOUT_DIR)/,1_floorplan.odb 2_pdn.odb 3_scan_swap.odb 3_1_spares.odb 4_place_global.odb \
   5_scan_stitch.odb 6_place_detail.odb) \
   $(addprefix $(AREA_BACKEND_DIR)/,7_1_tree.odb 7_2_restitch.odb 7_cts.odb 9_route.odb 10_eco.odb)
 
-.PHONY: area-table area-table-bad path-report
+.PHONY: area-table area-table-bad path-report output-report
 
 # $(call area_job,JOB,INPUT,OUTPUT,LOG) runs one job of the area script with the router.
 define area_job
@@ -72,3 +72,15 @@ path-report:
 	  PATH_REPORT=$(AREA_OUT)/path.rpt $(LAYOUT_TOOL) scripts/report_path.tcl > $(AREA_OUT)/path.log 2>&1 \
 	  || { tail -3 $(AREA_OUT)/path.log; echo "FAIL path report: the timing session stopped"; exit 1; }
 	cat $(AREA_OUT)/path.rpt
+
+# OUTPUT SLACK
+# The worst setup slack at SS of each output group on sign-off's parasitics of the
+# routed block, with the output budgets read as sign-off reads them and as the
+# router reads them.
+OUTPUT_SPEF_DIR ?= $(AREA_SIGNOFF_DIR)/parasitics
+
+output-report:
+	mkdir -p $(AREA_OUT)
+	$(AREA_ENV) OUTPUT_DATABASE=$(AREA_BACKEND_DIR)/10_eco.odb OUTPUT_SPEF_DIR=$(OUTPUT_SPEF_DIR) \
+	  OUTPUT_REPORT=$(AREA_OUT)/output_slack.rpt $(LAYOUT_TOOL) scripts/report_output_slack.tcl > $(AREA_OUT)/output_slack.log 2>&1 \
+	  || { tail -3 $(AREA_OUT)/output_slack.log; echo "FAIL output report: the timing session stopped"; exit 1; }

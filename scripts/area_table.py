@@ -8,7 +8,7 @@ import sys
 # STAGES
 # The synthesized netlist, then every saved stage of the layout in flow order
 STAGES = [
-    "synth", "1_floorplan", "2_pdn", "3_scan_swap", "4_place_global", "5_scan_stitch",
+    "synth", "1_floorplan", "2_pdn", "3_scan_swap", "3_1_spares", "4_place_global", "5_scan_stitch",
     "6_place_detail", "7_1_tree", "7_2_restitch", "7_cts", "9_route", "10_eco",
 ]
 PLACED = "6_place_detail"
@@ -26,6 +26,7 @@ CLASSES = [
     ("clock_gates", "clock gates", True),
     ("logic", "logic", True),
     ("taps", "taps and endcaps", True),
+    ("spares", "spare cells", True),
     ("global_buffers", "global placement repair: buffers and inverters", True),
     ("global_resizes", "global placement repair: resizes", False),
     ("port_buffers", "port buffers", True),
@@ -120,6 +121,8 @@ def origin_class(stage, name, cell):
         return "registers" if cell["register"] else "logic"
     if cell["kind"] == "tap":
         return "taps" if stage == "1_floorplan" else None
+    if stage == "3_1_spares":
+        return "spares"
     if stage == "4_place_global":
         return "global_buffers"
     if stage == "5_scan_stitch" and name.startswith(LOCKUP_PREFIX):
