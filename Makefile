@@ -100,6 +100,9 @@ picture: $(LAYOUT_PICTURE)
 # PROJECT CHECKS
 -include scripts/checks.mk
 
+# SPARE CELLS
+-include scripts/spares.mk
+
 # AREA TABLE
 -include scripts/area.mk
 
@@ -132,3 +135,4 @@ ci:
 	! $(MAKE) layout-check-bad
 	$(MAKE) check-scan check-reset check-slvt check-utilization SCAN_NETLIST=$(PLACED_NETLIST) SCAN_CHAIN_FILE=$(SCAN_CHAINS) \
 	  SLVT_DESIGN=$(PLACED_DEF)
+	$(MAKE) check-spares-placed check-spares-bad
