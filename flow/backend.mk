@@ -10,10 +10,11 @@ ROUTED_DEF := $(BACKEND_DIR)/final.def
 ROUTED_NETLIST := $(BACKEND_DIR)/final.v
 ROUTED_GDS := $(BACKEND_DIR)/final.gds
 ROUTED_PICTURE := $(BACKEND_DIR)/routed.png
+SPARE_PICTURE := $(BACKEND_DIR)/spares.png
 FINAL_SCAN_CHAINS := $(BACKEND_DIR)/scan_chains.txt
 FINAL_FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --def $(ROUTED_DEF) --chains $(FINAL_SCAN_CHAINS) --settings flow/settings.tcl --routed
 FINAL_NETLIST := $(ROUTED_NETLIST)
-LAYOUT_PICTURE := $(ROUTED_PICTURE)
+LAYOUT_PICTURE := $(SPARE_PICTURE)
 FINAL_DEF := $(ROUTED_DEF)
 
 .PHONY: cts route finish clock-layers clock-layers-bad scan-hops
@@ -57,7 +58,7 @@ $(ROUTED_GDS): $(call stamp,backend-gds,flow/gds.py) $(ROUTED_DEF)
 	$(KLAYOUT) -zz -rd def=$(ROUTED_DEF) -rd out=$@ -rd tech=$(KIT_DIR)/KLayout/asap7.lyt \
 	  -rd lefs="$(GDS_LEFS)" -rd gds="$(GDS_CELLS)" -rd empty="fakeram*" -r flow/gds.py
 
-$(ROUTED_PICTURE) $(BACKEND_DIR)/clock.png &: $(call stamp,backend-picture,flow/finish.tcl $(LAYOUT_SHARED)) $(ROUTED_DEF)
+$(ROUTED_PICTURE) $(BACKEND_DIR)/clock.png $(SPARE_PICTURE) &: $(call stamp,backend-picture,flow/finish.tcl $(LAYOUT_SHARED)) $(ROUTED_DEF)
 	mkdir -p $(BACKEND_DIR)/logs
 	$(BACKEND_ENV) QT_QPA_PLATFORM=offscreen $(REPORT_TOOL) -gui flow/finish.tcl > $(BACKEND_DIR)/logs/11_picture.log 2>&1 \
 	  || { tail -20 $(BACKEND_DIR)/logs/11_picture.log; exit 1; }

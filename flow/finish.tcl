@@ -24,4 +24,11 @@ gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Nets/Clock" visible true
 gui::set_display_controls "Instances/StdCells/*" visible false
 save_image -area $area -width 1600 [file normalize $::env(BACKEND_DIR)/clock.png]
+
+# SPARE CLUSTERS
+# Cells without their wiring, with the spare clusters highlighted.
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Instances/StdCells/*" visible true
+select -type Inst -name ${spare_prefix}_* -highlight 2
+save_image -area $area -width 1600 [file normalize $::env(BACKEND_DIR)/spares.png]
 exit

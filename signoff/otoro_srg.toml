@@ -31,15 +31,16 @@ min = 0.0087
 figure = "bench_dirty_rate_permille"
 min = 1000
 
-# Release 1.2's routed cell area, and release 1.3's power at the workload scaled to
-# the grade's clock with 0.5 mW for larger cells.
+# Release 1.2's routed cell area of 6,326.7 um2 plus the 36 spare clusters of 1.983 um2
+# each that the spare check reports (71.38 um2), and release 1.4's power at the
+# workload with room for the spare clock gates.
 [[goal]]
 figure = "cell_area_um2"
-max = 6326.7
+max = 6398.08
 
 [[goal]]
 figure = "power_mw"
-max = 82.98
+max = 83.2
 
 # The abstract is unchanged since release 1.1.
 [[rebuilt]]
