@@ -54,5 +54,7 @@ $(SPARE_LIST): $(FINAL_DEF) scripts/spare_list.py scripts/check_spares.py flow/s
 	python3 scripts/spare_list.py --def $(FINAL_DEF) $(SPARE_VIEWS) --output $@.new
 	mv $@.new $@
 
+handoff: $(SPARE_LIST)
+
 spare-list: $(SPARE_LIST)
 	head -3 $(SPARE_LIST)
