@@ -13,8 +13,9 @@ release 1.2, T-1 to T-3 the revised testbench on the release 1.2 RTL, and
 L-1 to L-5 the layout of release 1.2. DR-19 and DR-21 from the plan's review
 were taken up in that layout. DR-31 to DR-33 are the review of the release 1.3
 plan (area recovery on the frozen outline), RV-4 a finding on release 1.3's
-records, and DR-34 to DR-36 the review of the release 1.4 plan (a 900 MHz
-grade of the same block). The fixes
+records, DR-34 to DR-36 the review of the release 1.4 plan (a 900 MHz
+grade of the same block), and DR-37 to DR-40 the review of the release 1.5
+plan (spare cells for metal-only changes). The fixes
 are in the design plan and in the Interface document. Tests are testbench runs
 (``+test=NAME``), the message and pipeline models, and flow runs, named as in
 their run records. A run marked "to be run" has not run yet, and a directed test
@@ -626,3 +627,46 @@ marked "to be written" does not exist yet.
        at most 6,326.7 um2 and ``power_mw`` at most 82.98 mW at 850 MHz and
        87.8 mW at 900 MHz.
      - both sign-off runs' goal tables (run signoff-1.4)
+   * - DR-37
+     - The smallest spare drives reach the 100 ps limit at SS at about
+       2.7 fF, 12 um of wire and a pin, and nothing can be resized in metal.
+     - high
+     - The gates are NAND2xp5, NOR2x1, INVx1, AOI22x1, OAI22x1 and XOR2xp5,
+       with two BUFx2 for repeaters, and the spare check holds each gate's
+       drive into 25 um and the heaviest spare input at SS. NOR2x1, INVx1,
+       AOI22x1, OAI22x1 and BUFx2 pass; NAND2xp5 (117.2 ps, 18.6 um within
+       the limit) and XOR2xp5 (143.8 ps, 12.7 um) do not, and stand in the
+       pending list with the distance each carries.
+     - the spare check on the routed database (``make check-spares``, run
+       signoff-1.5), the rehearsal's transition figures (run rehearsal-1.5)
+   * - DR-38
+     - The sizing case puts a gate on the early read, which selects the
+       staging memory's enable, write enable and address in the same cycle,
+       on the path whose setup bounds that memory's tap at 900 MHz.
+     - high
+     - The sizing case is rehearsed metal-only on a copy of the release 1.5
+       routed database and judged with the frozen check, setup and hold at
+       both grades and the electrical checks. The tap stays where it is.
+     - run rehearsal-1.5
+   * - DR-39
+     - CTRL[3] would need a new fabric write data flop, and the reach rule
+       took a fabric spare 2 um from a core register as in reach.
+     - medium
+     - The sizing case takes CTRL[31], whose fabric write and read data
+       flops exist. The reach rule is per clock, and two clusters on
+       ``fab_clk`` stand at the west end beside the core ones.
+     - the spare check's reach per clock (22.4 um on ``core_clk``, 9.8 um on
+       ``fab_clk``, run signoff-1.5), run rehearsal-1.5
+   * - DR-40
+     - The band is 30.9 um high over the tag macros and 26.1 um over the data
+       macros, so the cluster count and the reach arithmetic did not hold.
+     - medium
+     - The flow derives the columns of each region from the built geometry
+       and the 25 um reach with 1.5 um of margin: 24 clusters in the band, 6
+       in the stretch beside the tag pairs, 2 in each data channel and 2 on
+       ``fab_clk``, 36 in all (71.4 um2, plan, Spare cells). The flow reads
+       output budgets as sign-off does, which gives back 7.9 um2 after the
+       tree on release 1.4 and none at placement (run outputs-1.5); the
+       placed core is 55.81%, within the utilization check's 56%.
+     - the area table and the utilization check of the release build (runs
+       outputs-1.5 and signoff-1.5)

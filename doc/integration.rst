@@ -34,6 +34,7 @@ otoro_srg.v                scan-inserted netlist, with fill and decap cells     
 otoro_srg.spef             parasitics of the routed block (one set of RC rules) extraction with the kit's rules, SS session
 scan_chains.txt            the eight chains, scan_in to scan_out, cell by cell  the scan restitch stage
 clock_layers.rpt           every non-leaf clock net with its wire on each layer project's clock layer report
+spare_cells.txt            every spare cell with its master, place and clock    project's spare list
 ========================== ==================================================== ============================================
 
 The standalone SDC files read with nothing but the netlist and the
@@ -289,6 +290,96 @@ Group          Corner Setup block  Setup model  Hold block   Hold model
 ``ahb_``       FF     +892.4       +892.2       -169.7       -169.7
 ============== ====== ============ ============ ============ ============
 
+Release 1.5
+-----------
+
+Release 1.5 adds spare cells to release 1.4's layout, so that a later change
+to the function can be made in the metal and via layers alone. The RTL, the
+ports, the LEF and both grades stay release 1.4's.
+
+There are 36 spare clusters, 24 in two rows across the band above the macro
+row, six in the stretch between the last tag pair and the write-back data
+channel, two in each data channel and two on ``fab_clk`` at the west end
+(plan, Spare cells). A cluster is 15 cells in 7.3 um of one row:
+
+=================== ================ ======= =========================================
+Cells               Master           Count   Connection
+=================== ================ ======= =========================================
+clock gate          ICGx1            1       CLK on its clock's tree, ENA tied low,
+                                             SE on ``scan_en``
+flops               SDFHx1           2       CLK on the gate's output, D tied low,
+                                             SE on ``scan_en``, SI and QN in a chain
+gates               NAND2xp5         2       inputs tied low, output open
+\                   NOR2x1           2
+\                   INVx1            2
+\                   AOI22x1          1
+\                   OAI22x1          1
+\                   XOR2xp5          1
+repeaters           BUFx2            2       input tied low, output open
+tie cell            TIELOx1          1       drives the cluster's tie net
+=================== ================ ======= =========================================
+
+``build/handoff/spare_cells.txt`` lists every spare cell with its master,
+place, cluster and clock. A metal-only change lifts the inputs that it uses
+off the cluster's tie net (``spare_<cluster>_tie_lo``), wires them and the
+outputs in metal, and leaves every cell, tap and filler where it is. A spare
+flop needs its gate's enable on a signal, which then clocks it in functional
+mode, and keeps its place in the chain. Every register has a spare flop of
+its own clock within 25 um. The ``NAND2xp5`` and ``XOR2xp5`` drive 18.6 and
+12.7 um and one input within the 100 ps limit at SS, so a longer wire needs a
+``BUFx2`` behind them.
+
+What the NIC top sees change from release 1.4:
+
+================== ==========================================================
+View               Change from release 1.4
+================== ==========================================================
+ports and protocol none: the RTL is release 1.2's
+LEF                none: sign-off holds the built LEF byte for byte to
+                   ``handoff/otoro_srg.lef`` (check rebuilt), at both grades
+SDC                the functional files bound the scan inputs behind the
+                   spare flops by one core period from the spare flops'
+                   outputs, because the spare gates hold those flops there
+timing models      new, from the new layout (table below)
+scan chains        the same 8 chains with the 72 spare flops among them:
+                   8,146 flops, 73 of them on ``fab_clk`` at the head of
+                   chain 7 (Test protocol)
+spare cells        new list, ``spare_cells.txt``
+netlist, GDS, SPEF the whole layout is new
+================== ==========================================================
+
+Worst slack of each port group in ps at 900 MHz, counted from the clock
+ports, on the layout of release 1.5 (``make check-models``). Block and model
+differ by 4.0 ps at most at SS and 0.4 ps at FF. The ready outputs keep less
+of their budget than in release 1.4 (``h2d_req_ready`` -290.8 ps here against
+-154.2 ps), and +84.8 ps in sign-off's reading at 900 MHz against +213.3 ps.
+The layout now reads output budgets as sign-off does and repairs those paths
+less, which alone took 39 to 69 ps from the readies on release 1.4's netlist,
+and the placement around the spare clusters took the rest (run outputs-1.5).
+
+============== ====== ============ ============ ============ ============
+Group          Corner Setup block  Setup model  Hold block   Hold model
+============== ====== ============ ============ ============ ============
+``h2d_``       SS     -290.8       -294.6       -280.8       -280.9
+``d2h_rsp_``   SS     +32.8        +30.2        -286.9       -287.0
+``d2h_dat_``   SS     +48.0        +45.7        -274.3       -274.4
+``upd_``       SS     -254.9       -258.9       -274.4       -274.6
+``prb_``       SS     -216.4       -220.0       -251.7       -251.9
+``wbb_``       SS     -214.5       -218.2       -269.0       -269.1
+``cdat_``      SS     -244.3       -248.1       -287.6       -287.5
+``pull_``      SS     -77.9        -80.5        -289.9       -290.0
+``ahb_``       SS     +632.3       +631.6       -308.4       -308.4
+``h2d_``       FF     +100.2       +100.0       -179.3       -179.4
+``d2h_rsp_``   FF     +288.4       +288.0       -179.3       -179.4
+``d2h_dat_``   FF     +295.5       +295.1       -171.0       -171.0
+``upd_``       FF     +62.8        +62.4        -179.2       -179.3
+``prb_``       FF     +78.6        +78.5        -164.6       -164.7
+``wbb_``       FF     +80.9        +80.5        -171.7       -171.7
+``cdat_``      FF     +69.5        +69.2        -179.4       -179.4
+``pull_``      FF     +170.2       +169.9       -178.2       -178.3
+``ahb_``       FF     +891.0       +890.8       -173.6       -173.7
+============== ====== ============ ============ ============ ============
+
 Timing models
 -------------
 
@@ -462,20 +553,21 @@ six flops of the two reset synchronizers. Each chain runs from its
 ======= ============= ============== ======= =========
 Chain   Input         Output         Cells   Inverts
 ======= ============= ============== ======= =========
-0       scan_in[0]    scan_out[0]    941     yes
-1       scan_in[1]    scan_out[1]    941     yes
-2       scan_in[2]    scan_out[2]    941     yes
-3       scan_in[3]    scan_out[3]    942     no
-4       scan_in[4]    scan_out[4]    942     no
-5       scan_in[5]    scan_out[5]    942     no
-6       scan_in[6]    scan_out[6]    942     no
-7       scan_in[7]    scan_out[7]    943     no
+0       scan_in[0]    scan_out[0]    1,018   no
+1       scan_in[1]    scan_out[1]    1,018   no
+2       scan_in[2]    scan_out[2]    1,018   no
+3       scan_in[3]    scan_out[3]    1,018   no
+4       scan_in[4]    scan_out[4]    1,018   no
+5       scan_in[5]    scan_out[5]    1,018   no
+6       scan_in[6]    scan_out[6]    1,019   yes
+7       scan_in[7]    scan_out[7]    1,020   yes
 ======= ============= ============== ======= =========
 
-Chain 7 counts 942 flops and the lockup latch.
+Chain 7 counts 1,019 flops and the lockup latch. The counts are release
+1.5's, whose chains hold the 72 spare flops.
 
 Each scan flop shifts through its inverting output, so a chain of an odd
-number of flops inverts. Chain 7 holds the 69 ``fab_clk`` flops first, then
+number of flops inverts. Chain 7 holds the 73 ``fab_clk`` flops first, then
 a lockup latch (``scan_lockup_7``, DLLx1, transparent while ``fab_clk`` is
 low), then ``core_clk`` flops.
 

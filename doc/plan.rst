@@ -705,6 +705,65 @@ The north edge holds 385 pins and the south edge 468, most of them the two
 256-bit buses, which fit at two tracks per pin on M5 and M7 within their
 channels. Signals route on M2 to M7 and supply on M8 and M9.
 
+Spare cells
+-----------
+
+From release 1.5 the base layers carry spare cells, so that a later change to
+the function can be made in the metal and via layers alone. A spare cluster
+holds:
+
+- an ``ICGx1`` on its clock's tree, with its enable tied low and its test
+  enable on ``scan_en``, so that its two flops shift in scan mode and hold in
+  functional mode;
+- two ``SDFHx1`` behind that gate, with D tied low, in the scan chains;
+- two ``NAND2xp5``, two ``NOR2x1``, two ``INVx1``, one ``AOI22x1``, one
+  ``OAI22x1``, one ``XOR2xp5`` and two ``BUFx2``;
+- one ``TIELOx1`` that holds every spare input.
+
+That is 15 cells in 7.344 um of one row (1.983 um2). Spare outputs stay open,
+apart from the flops' scan path. A change lifts a spare input off its tie net
+and connects it in metal.
+
+Every register must have a spare flop of its own clock within 25 um
+(Manhattan, between cell centres), and every spare gate must drive that
+distance and one more input within the 100 ps transition limit at SS. A
+region W wide and H high with clusters in r rows and c columns leaves a
+register at most W/2c across and H/2r up or down from a cluster. We keep
+1.5 um for where the flops sit in their cluster and where a cluster steps
+round a tap, so the columns are the fewest with W/2c + H/2r within 23.5 um:
+
+================================= =============== ==== ======= ========
+Region                            W x H (um)      Rows Columns Clusters
+================================= =============== ==== ======= ========
+band above the macro row          369.7 x 30.9    2    12      24
+stretch beside the tag pairs      55.8 x 43.1     2    3       6
+write-back data channel           20.0 x 46.8     2    1       2
+staging data channel              20.0 x 46.8     2    1       2
+west end, ``fab_clk``             beside the AHB  2    1       2
+                                  pins
+total                                                          36
+================================= =============== ==== ======= ========
+
+The stretch takes six clusters rather than four, because two columns leave
+14.0 + 10.8 um there, over the 23.5 um. The 36 clusters hold 540 cells and
+71.4 um2, 0.26 points of the core. They are placed before global placement,
+in the free stretch of the rows within three rows of each grid point, and
+fixed. The gates and tie cells and their tie nets are kept from every repair,
+and the flops and gates, whose masters are barred from repair, keep theirs.
+The flops join the eight chains, which stay balanced.
+
+The spare check measures the reach on the built layout: 22.4 um for
+``core_clk`` and 9.8 um for ``fab_clk`` (run signoff-1.5). Into 25 um of wire at
+0.173 fF/um and the heaviest spare input (1.163 fF) at SS, NOR2x1, INVx1,
+AOI22x1, OAI22x1 and BUFx2 stay within 100 ps. NAND2xp5 (117 ps) and
+XOR2xp5 (144 ps) carry only 18.6 and 12.7 um, so a change places them near
+their load or repeats their output with a spare ``BUFx2``.
+
+In functional mode the spare gates hold their flops, so the scan inputs behind
+the spare flops see no launch there. The SDC bounds those inputs by one core
+period from the spare flops' outputs, and shift mode times them with the
+flops clocked.
+
 Power grid
 ----------
 
@@ -955,6 +1014,16 @@ with 495 hold cells: the memory's tap gave up its advance to a setup floor
 judged before the repair after the tree. That floor is now -25 ps at the
 tree, which the repair raises to about +24 ps, and hold repair ends with no
 hold cell on a heavy load (run closure-900). The placed core is 55.57%.
+
+Release 1.5 keeps release 1.4's RTL, constraints, outline, pins, grid and
+LEF, and adds the spare clusters (Spare cells above). The layout's timer now
+reads output budgets with a reference pin as sign-off reads them, against the
+late clock arrival at that pin for setup and the early one for hold, where it
+took the early arrival with reconvergence credit and read the outputs 20 to
+39 ps short (run outputs-1.5). The outputs keep more than 100 ps at 900 MHz
+either way, so that gives back only 7.9 um2 after the tree, and none at
+placement, where the clocks are still ideal. The placed core is 55.81%, with
+the clusters' 0.26 points.
 
 Verification
 ------------

@@ -301,3 +301,23 @@ figures of the last recorded sign-off run.
      - 0
      - 39,268 cells
      - 27,349
+   * - `outputs-1.5 <outputs-1.5.rst>`_
+     - 12a4fc9, 3bb1d54
+     - output budgets read as sign-off reads them: both readings on release 1.4's routed database, and release 1.4 routed again with the fix alone
+     - +25.1 (layout, 900 MHz)
+     - 0
+     - +8.6 (layout)
+     - 0
+     - 0 (router)
+     - 41,225 cells and taps routed
+     - 27,349
+   * - `spares-1.5 <spares-1.5.rst>`_
+     - bb22b63
+     - first builds with 36 spare clusters, to GDS; early sign-off of the placed DEF at 900 MHz
+     - +26.7 (layout, 900 MHz)
+     - 0
+     - +8.6 (layout)
+     - 0
+     - 0 (router)
+     - 39,468 cells and taps placed
+     - 27,349
