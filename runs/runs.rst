@@ -321,3 +321,13 @@ figures of the last recorded sign-off run.
      - 0 (router)
      - 39,468 cells and taps placed
      - 27,349
+   * - `signoff-1.5 <signoff-1.5.rst>`_
+     - 1368bf0
+     - sign-off of release 1.5 at 850 MHz and at 900 MHz (OPEN under both: sign-off's equivalence on the spare flops, listed with ``tool:``)
+     - +96.7 (850 MHz), +31.7 (900 MHz)
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 39,865 cells
+     - 27,349

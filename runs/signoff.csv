@@ -15,19 +15,19 @@ otoro_srg,bench_skid_hold_longest_cycles,64
 otoro_srg,bench_skid_hold_max_cycles,15
 otoro_srg,bench_snoop_rate_permille,1000
 otoro_srg,bench_stage_reset_both,6
-otoro_srg,cell_area_um2,6284.72
+otoro_srg,cell_area_um2,6365.61
 otoro_srg,core_area_um2,27349.2
 otoro_srg,die_area_um2,29284.5
-otoro_srg,excepted_endpoints,638
-otoro_srg,exceptions,9
-otoro_srg,hold_slack_ns,0.007835
+otoro_srg,excepted_endpoints,668
+otoro_srg,exceptions,10
+otoro_srg,hold_slack_ns,0.007617
 otoro_srg,max_delays_ns,1.176
 otoro_srg,period_ns,1.176
-otoro_srg,power_mw,82.7203
-otoro_srg,setup_slack_ns,0.091437
+otoro_srg,power_mw,83.1395
+otoro_srg,setup_slack_ns,0.096672
 otoro_srg,synth_cells,29108
-otoro_srg,timed_endpoints,44046
-otoro_srg,wire_length_um,367984
+otoro_srg,timed_endpoints,44052
+otoro_srg,wire_length_um,373406
 otoro_srg_900,bench_d2h_stall_release_gaps,0
 otoro_srg_900,bench_d2h_stall_second_entry,9
 otoro_srg_900,bench_d2h_stall_skid_cycles,1
@@ -44,19 +44,19 @@ otoro_srg_900,bench_skid_hold_longest_cycles,64
 otoro_srg_900,bench_skid_hold_max_cycles,15
 otoro_srg_900,bench_snoop_rate_permille,1000
 otoro_srg_900,bench_stage_reset_both,6
-otoro_srg_900,cell_area_um2,6284.72
+otoro_srg_900,cell_area_um2,6365.61
 otoro_srg_900,core_area_um2,27349.2
 otoro_srg_900,die_area_um2,29284.5
-otoro_srg_900,excepted_endpoints,638
-otoro_srg_900,exceptions,9
-otoro_srg_900,hold_slack_ns,0.007835
+otoro_srg_900,excepted_endpoints,668
+otoro_srg_900,exceptions,10
+otoro_srg_900,hold_slack_ns,0.007617
 otoro_srg_900,max_delays_ns,1.111
 otoro_srg_900,period_ns,1.111
-otoro_srg_900,power_mw,85.6412
-otoro_srg_900,setup_slack_ns,0.026437
+otoro_srg_900,power_mw,86.0819
+otoro_srg_900,setup_slack_ns,0.031672
 otoro_srg_900,synth_cells,29108
-otoro_srg_900,timed_endpoints,44046
-otoro_srg_900,wire_length_um,367984
+otoro_srg_900,timed_endpoints,44052
+otoro_srg_900,wire_length_um,373406
 otoro_srg_eco,bench_dirty_rate_permille,1000
 otoro_srg_eco,bench_skid_hold_longest_cycles,62
 otoro_srg_eco,bench_skid_hold_max_cycles,14
