@@ -53,6 +53,7 @@ $(NETLIST) $(SYNTH_DIR)/cells.rpt: $(SYNTH_DIR)/synth.done ;
 # PLACED_DEF, PLACED_NETLIST, FINAL_NETLIST and FLOORPLAN_CHECK.
 -include flow/layout.mk
 -include flow/handoff.mk
+-include flow/rehearsal.mk
 ifeq ($(wildcard flow/layout.mk),)
 layout place:
 	@echo "flow/layout.mk is missing"; exit 1

@@ -331,3 +331,13 @@ figures of the last recorded sign-off run.
      - 0
      - 39,865 cells
      - 27,349
+   * - `rehearsal-1.5 <rehearsal-1.5.rst>`_
+     - 2b95f6d
+     - metal-only change of the sizing case on a copy of release 1.5's routed database, two attempts; frozen, timing and goals at both grades (goals open on the bench figure that the run leaves out)
+     - +95.0 (850 MHz), +30.0 (900 MHz)
+     - 0
+     - +7.6 (attempt 1: -5.1 in shift)
+     - 0
+     - 0 (router)
+     - 39,865 cells, none added or moved
+     - 27,349
