@@ -22,7 +22,7 @@ and write data bit 31 otherwise. A read of CTRL returns it at bit 31. Its
 inverse is carried about 246 um east by four BUFx2 repeaters to one NAND2 in
 the dirty data unit, which turns the early read off while the bit is set.
 Every cell stays where the base placed it. Pins move from the tie nets and
-from three existing nets to new nets, and only the nets whose pins changed
+from two existing nets to new nets, and only the nets whose pins changed
 are routed again.
 
 ===================================== ============================================== ===============================
@@ -119,9 +119,9 @@ Attempts
    shift mode, and every check but the goals' bench figure passes at both
    grades. This is the script as it stands.
 
-``make rehearsal-gds`` of attempt 2 rebuilt the database twice with a
-byte-equal DEF. The router reported no violation and no antenna fault, and
-``check_placement`` passed.
+Attempt 2 was built twice, by hand and by ``make rehearsal-signoff``, with a
+byte-equal DEF and netlist. The router reported no violation and no antenna
+fault, and ``check_placement`` passed.
 
 Figures
 -------
@@ -159,8 +159,9 @@ which the port budgets count from, moved from
 ``u_conflict.g_wbb[6].addr_q[13]`` to ``u_conflict.g_prb[9].addr_q[3]``,
 1.8 ps later.
 
-New gates at 900 MHz, func SS, on sign-off's parasitics (the flow's own
-extraction gives lengths and the same transitions within 3 ps):
+New gates at 900 MHz, func SS, on sign-off's parasitics. The wire lengths are
+the routed ones, and the flow's own extraction gives the transitions within
+6 ps:
 
 ================ =================== ============ ============== ==========
 Gate             Drives              Wire (um)    Transition     Slack
@@ -181,8 +182,9 @@ spare_8_nand_0   both OR gates       7.5          50.2 ps        +224.0 ps
 ================ =================== ============ ============== ==========
 
 The longest new wire is the repeater hop from ``spare_4`` to ``spare_6``,
-67.1 um. The existing nets that gained a load grew by up to 77 um
-(``net53971``, 76.8 um in all) and keep their transition under 73 ps.
+67.1 um. Of the existing nets that gained a load, the reset leaf is the
+longest at 76.8 um, and all keep their transition under 73 ps in the flow's
+extraction.
 
 Report lines of attempt 2 at 900 MHz::
 

@@ -341,3 +341,13 @@ figures of the last recorded sign-off run.
      - 0 (router)
      - 39,865 cells, none added or moved
      - 27,349
+   * - `release-1.5 <release-1.5.rst>`_
+     - 2b95f6d
+     - release runs of release 1.5 at 850 MHz and at 900 MHz (FAIL under both on sign-off's equivalence alone, 29 checks passed)
+     - +96.7 (850 MHz), +31.7 (900 MHz)
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 39,865 cells
+     - 27,349

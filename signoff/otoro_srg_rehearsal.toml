@@ -3,7 +3,7 @@ design = "design.json"
 
 # The shared include names the release build's DEF, GDS and netlist, and a
 # configuration cannot set [files] again over an included file. This one therefore
-# repeats the shared include's modes and port entries, which the timing checks read, and the memories.
+# repeats its modes, port entries and memories.
 [vars]
 core_period_ps = "1176"
 build = "build"

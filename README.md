@@ -20,11 +20,12 @@ freeze). The review of the plan is in
 that places the block are in [doc/integration.rst](doc/integration.rst), and
 every run that decided something is in [runs/](runs/runs.rst).
 
-**Status: release 1.5, SIGNOFF OPEN at 850 MHz and at 900 MHz (runs
-signoff-1.5 and release-1.5): every check passes but sign-off's equivalence,
+**Status: release 1.5, not signed off. Run signoff-1.5 gives SIGNOFF OPEN
+at 850 MHz and at 900 MHz: every check passes but sign-off's equivalence,
 which cannot decide 29 of the 72 constant spare flops and stands listed as a
 fault of the command (`tool:` in `tb/pending`); the project's own proof of
-the routed netlist stands in and passes.** Release 1.5 is release 1.4's RTL,
+the routed netlist stands in and passes. The release runs (release-1.5),
+whose bar takes no pending row, fail on that check alone.** Release 1.5 is release 1.4's RTL,
 outline, pins, grid and LEF, and its constraints with one bound added for
 the spare flops' scan outputs, with 36 spare clusters in the base layers, so that a later change to the function can be made in the metal and
 via layers alone (plan, Spare cells). The flow now times output budgets as
@@ -49,7 +50,7 @@ commands name the commit, because a new clone may not carry the release tags.
 | 1.2 | eca8ef1 (`release-1.2`) | `git checkout eca8ef1 && make signoff` | signoff-1.2, release-1.2 | `build/handoff/` |
 | 1.3 | c1ae36b (`release-1.3`), flow, checks and RTL of 8ead7e6 | `git checkout 8ead7e6 && make signoff` | area-1.3, signoff-1.3, release-1.3 | `build/handoff/` |
 | 1.4 | 0c90c34 (`release-1.4`), flow, checks and RTL of 7029da6 | `git checkout 7029da6 && make signoff` (both grades) | trial-900, closure-900, signoff-1.4, release-1.4 | `build/handoff/` |
-| 1.5 | tag `release-1.5`, flow, checks and RTL of 1368bf0 | `git checkout 1368bf0 && make signoff` (both grades) | outputs-1.5, spares-1.5, signoff-1.5, rehearsal-1.5, release-1.5 | `build/handoff/` |
+| 1.5 | 2b95f6d (`release-1.5`), flow, checks and RTL of 1368bf0 | `git checkout 1368bf0 && make signoff` (both grades) | outputs-1.5, spares-1.5, signoff-1.5, rehearsal-1.5, release-1.5 | `build/handoff/` |
 
 Release 1.1's LEF, which is byte-equal to release 1.0's, is kept as the
 block's released abstract in `handoff/otoro_srg.lef` (integration notes,
@@ -128,7 +129,7 @@ routed database signed off under the 850 MHz and the 900 MHz configuration
 | Cell area, routed | release goal: at most 6,398.1 um2 (6,326.7 plus the spare clusters) | 6,365.6 um2 | same | 6,284.7 um2 (goal 6,326.7) |
 | Area added after placement | at most 283.6 um2 (`make check-area-added`) | 272.5 um2 | same | 255.3 um2 |
 | Cell area by class, routed | `make area-table` | 6,365.6 um2: registers and scan 2,950.8, logic 2,145.0, electrical repair 283.5, timing repair 223.7, clock tree 182.4, repair after the tree 135.4, scan enable tree 99.8, hold cells 76.1, port buffers 74.4, spare cells 71.4, rebuilt logic 57.0, clock gates 35.7, resizes 30.6 | same | 6,284.7 um2, of which hold cells 83.1, repair after the tree 192.5 |
-| Spare cells | plan, Spare cells: about 34 clusters, every register within 25 um of a spare flop of its clock, drive to 25 um and one input within 100 ps at SS | 36 clusters (34 on `core_clk`, 2 on `fab_clk`), 540 cells, 71.4 um2; reach 22.4 um on `core_clk`, 9.8 um on `fab_clk`; drive met by 5 of 7 gate masters, NAND2xp5 and XOR2xp5 listed; rehearsal: run rehearsal-1.5 | same | none |
+| Spare cells | plan, Spare cells: about 34 clusters, every register within 25 um of a spare flop of its clock, drive to 25 um and one input within 100 ps at SS | 36 clusters (34 on `core_clk`, 2 on `fab_clk`), 540 cells, 71.4 um2; reach 22.4 um on `core_clk`, 9.8 um on `fab_clk`; drive met by 5 of 7 gate masters, NAND2xp5 and XOR2xp5 listed; rehearsal of the sizing case from 14 spare cells: frozen base layers, setup +95.0 ps, hold +7.6 ps at FF and +11.7 ps at SS, electrical checks pass (run rehearsal-1.5) | same; rehearsal: setup +30.0 ps, hold +7.6 / +11.7 ps, staging memory +92.9 ps | none |
 | Uncertainty | 35 / 75 ps setup, 10 ps hold | in the constraints, judged by sign-off | same | same |
 | Port budgets | H2D 470, D2H 470, cache 590, data return 640, AHB 1,375 / 1,250 ps | met from the mean clock arrival; port skew 46.9 ps at SS, 34.3 at TT, 29.0 at FF (window 58.8 ps) | port skew 46.9, 34.3, 29.0 ps (window 55.6 ps) | 40.7, 28.5, 22.6 ps |
 | Transition | 100 ps data, 60 ps clock | met; clock slew 22.7 ps | clock slew 22.7 ps | clock slew 22.0 ps |
@@ -148,7 +149,7 @@ routed database signed off under the 850 MHz and the 900 MHz configuration
 | DRC, LVS, routing | no error beyond a stock block's | pass; 0 router violations | pass; 0 router violations | same |
 | Abstract | release 1.1's LEF | byte-equal (sign-off check rebuilt) | same | same |
 | Equivalence | RTL to routed netlist | sign-off: 29 spare flops undecided (`tool:` row); project's proof: equal | same | sign-off: pass |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (equivalence, `tool:`) | SIGNOFF OPEN (equivalence, `tool:`) | SIGNOFF PASS |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (signoff-1.5, 28 checks; equivalence open, `tool:`); release-1.5 fails on equivalence alone, 29 checks passed | SIGNOFF OPEN (signoff-1.5); release-1.5 as at 850 MHz | SIGNOFF PASS |
 
 The hold buffers by class on the final database (`make check-hold-classes`):
 
