@@ -8,6 +8,9 @@ LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) NETLIST=$(NETLIST) SDC=$(
 PLACED_DEF := $(LAYOUT_DIR)/placed.def
 PLACED_NETLIST := $(LAYOUT_DIR)/placed.v
 SCAN_CHAINS := $(LAYOUT_DIR)/scan_chains.txt
+# The netlist right after the spare stage, which sign-off's equivalence takes as its
+# reference (files.synth in the shared sign-off include).
+SPARED_NETLIST := $(LAYOUT_DIR)/spared.v
 FINAL_NETLIST ?= $(PLACED_NETLIST)
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --def $(PLACED_DEF) --chains $(SCAN_CHAINS) --settings flow/settings.tcl --pending tb/pending
 
@@ -34,6 +37,11 @@ $(LAYOUT_DIR)/3_scan_swap.odb: $(call stamp,layout-scan-swap,flow/scan_swap.tcl 
 $(LAYOUT_DIR)/3_1_spares.odb: $(call stamp,layout-spares,flow/spares.tcl $(LAYOUT_SHARED)) $(LAYOUT_DIR)/3_scan_swap.odb
 	$(call layout_stage,spares,3_1_spares)
 
+# Reads the spare stage's database and writes the reference netlist; it writes no
+# database, so the stages after it do not depend on it.
+$(SPARED_NETLIST): $(call stamp,layout-spared-netlist,flow/spared_netlist.tcl $(LAYOUT_SHARED)) $(LAYOUT_DIR)/3_1_spares.odb
+	$(call layout_stage,spared_netlist,3_2_spared_netlist)
+
 $(LAYOUT_DIR)/4_place_global.odb: $(call stamp,layout-place-global,flow/place_global.tcl $(LAYOUT_SHARED)) $(LAYOUT_DIR)/3_1_spares.odb
 	$(call layout_stage,place_global,4_place_global)
 
@@ -56,7 +64,7 @@ $(LAYOUT_DIR)/reports/placed_summary.rpt $(LAYOUT_DIR)/placed.png &: $(call stam
 	cat $(LAYOUT_DIR)/reports/placed_summary.rpt $(LAYOUT_DIR)/reports/placed_routing.rpt $(LAYOUT_DIR)/reports/placed_ir.rpt
 
 # TARGETS
-place: $(PLACED_DEF) $(PLACED_NETLIST) $(SCAN_CHAINS)
+place: $(PLACED_DEF) $(PLACED_NETLIST) $(SCAN_CHAINS) $(SPARED_NETLIST)
 
 layout-report: $(LAYOUT_DIR)/reports/placed_summary.rpt
 

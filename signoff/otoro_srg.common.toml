@@ -1,5 +1,5 @@
 [files]
-synth = "build/synth/otoro_srg.v"
+synth = "build/layout/spared.v"
 def = "build/backend/final.def"
 gds = "build/backend/final.gds"
 
