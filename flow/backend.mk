@@ -17,7 +17,7 @@ FINAL_NETLIST := $(ROUTED_NETLIST)
 LAYOUT_PICTURE := $(SPARE_PICTURE)
 FINAL_DEF := $(ROUTED_DEF)
 
-.PHONY: cts route finish clock-layers clock-layers-bad scan-hops
+.PHONY: cts route finish clock-layers clock-layers-bad scan-hops check-scan-hops check-scan-hops-bad scan-hops-spef
 
 # $(call backend_stage,SCRIPT,LOG) runs one stage script with the router, on the
 # thread count that tools/tools.mk pins.
@@ -77,13 +77,46 @@ $(BACKEND_DIR)/reports/clock_layers.rpt: $(call stamp,clock-layers,scripts/clock
 HOPS_DIR := $(BACKEND_DIR)/reports/scan_hops
 HOPS_ENV = $(BACKEND_ENV) HOPS_CORNER=FF HOPS_MODE=shift
 
-scan-hops: $(BACKEND_DIR)/7_2_restitch.odb $(BACKEND_DIR)/10_eco.odb
+HOPS_SHARED := flow/report_scan_hops.tcl $(SDC) $(LAYOUT_SHARED)
+# The release goal of hold at FF in shift mode, in ps. Sign-off's timer holds each
+# unused spare gate's output at 0 in shift mode, so it leaves the hops into and out
+# of the spare flops untimed, and check-scan-hops holds them (and every other hop)
+# to this bound on the layout's extraction.
+HOPS_MIN_PS := 5.9
+# Fails by design: the same hops against a bound above their figures.
+HOPS_BAD_MIN_PS := 10.0
+
+$(HOPS_DIR)/before_repair.csv: $(call stamp,scan-hops-before,$(HOPS_SHARED)) $(BACKEND_DIR)/7_2_restitch.odb
 	mkdir -p $(HOPS_DIR)
-	$(HOPS_ENV) HOPS_DATABASE=$(BACKEND_DIR)/7_2_restitch.odb HOPS_OUTPUT=$(HOPS_DIR)/before_repair.csv \
+	$(HOPS_ENV) HOPS_DATABASE=$(BACKEND_DIR)/7_2_restitch.odb HOPS_OUTPUT=$@ \
 	  $(LAYOUT_TOOL) flow/report_scan_hops.tcl > $(HOPS_DIR)/before_repair.log 2>&1 || { tail -5 $(HOPS_DIR)/before_repair.log; exit 1; }
-	$(HOPS_ENV) HOPS_DATABASE=$(BACKEND_DIR)/10_eco.odb HOPS_ROUTED=1 HOPS_OUTPUT=$(HOPS_DIR)/routed.csv \
+
+$(HOPS_DIR)/routed.csv: $(call stamp,scan-hops-routed,$(HOPS_SHARED)) $(BACKEND_DIR)/10_eco.odb
+	mkdir -p $(HOPS_DIR)
+	$(HOPS_ENV) HOPS_DATABASE=$(BACKEND_DIR)/10_eco.odb HOPS_ROUTED=1 HOPS_OUTPUT=$@ \
 	  $(LAYOUT_TOOL) flow/report_scan_hops.tcl > $(HOPS_DIR)/routed.log 2>&1 || { tail -5 $(HOPS_DIR)/routed.log; exit 1; }
+
+scan-hops: $(HOPS_DIR)/before_repair.csv $(HOPS_DIR)/routed.csv
 	python3 scripts/scan_hops.py --before $(HOPS_DIR)/before_repair.csv --routed $(HOPS_DIR)/routed.csv | tee $(HOPS_DIR)/summary.rpt
+
+check-scan-hops: $(HOPS_DIR)/routed.csv
+	python3 scripts/scan_hops.py --routed $< --check-min-ps $(HOPS_MIN_PS)
+
+check-scan-hops-bad: $(HOPS_DIR)/routed.csv
+	if python3 scripts/scan_hops.py --routed $< --check-min-ps $(HOPS_BAD_MIN_PS) > $(HOPS_DIR)/bad.log; \
+	then cat $(HOPS_DIR)/bad.log; echo "FAIL scan hop check: a bound of $(HOPS_BAD_MIN_PS) ps passed"; exit 1; \
+	elif grep -q '^FAIL scan hops into spare flops' $(HOPS_DIR)/bad.log; \
+	then grep '^FAIL' $(HOPS_DIR)/bad.log | cut -c1-160; echo "PASS scan hop check: rejected as expected"; \
+	else cat $(HOPS_DIR)/bad.log; echo "FAIL scan hop check: rejected, but not on the spare hops"; exit 1; fi
+
+# The same hops on another extraction of the routed database: HOPS_SPEF names an
+# FF SPEF, such as the one a sign-off run leaves in its parasitics folder.
+scan-hops-spef: $(BACKEND_DIR)/10_eco.odb
+	test -n "$(HOPS_SPEF)" || { echo "HOPS_SPEF names no SPEF"; exit 1; }
+	mkdir -p $(HOPS_DIR)
+	$(HOPS_ENV) HOPS_DATABASE=$(BACKEND_DIR)/10_eco.odb HOPS_SPEF=$(abspath $(HOPS_SPEF)) HOPS_OUTPUT=$(HOPS_DIR)/spef.csv \
+	  $(LAYOUT_TOOL) flow/report_scan_hops.tcl > $(HOPS_DIR)/spef.log 2>&1 || { tail -5 $(HOPS_DIR)/spef.log; exit 1; }
+	python3 scripts/scan_hops.py --routed $(HOPS_DIR)/spef.csv --check-min-ps $(HOPS_MIN_PS)
 
 # TARGETS
 cts: $(BACKEND_DIR)/7_cts.odb

@@ -11,7 +11,13 @@ set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_ROLE) [dict get {SS slow TT typical FF fast} $corner]
 read_sdc $::env(SDC)
 set_wire_parasitics
-if {[info exists ::env(HOPS_ROUTED)] && $::env(HOPS_ROUTED)} {
+# HOPS_SPEF names another extraction of the routed database, such as sign-off's.
+if {[info exists ::env(HOPS_SPEF)] && $::env(HOPS_SPEF) ne ""} {
+  if {![file exists $::env(HOPS_SPEF)]} {
+    error "missing $::env(HOPS_SPEF)"
+  }
+  read_spef $::env(HOPS_SPEF)
+} elseif {[info exists ::env(HOPS_ROUTED)] && $::env(HOPS_ROUTED)} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
 } else {
   estimate_parasitics -placement

@@ -9,7 +9,8 @@ CELL_MODELS := $(wildcard tb/cells/*.sv) tb/macros/fakeram7_256x34.sv tb/macros/
         check-utilization check-utilization-bad report-clocks report-clocks-bad
 
 checks: check-scan check-reset check-slvt check-utilization report-clocks clock-layers check-models check-abstract \
-  check-hold-classes check-hold-cells check-final-port-paths check-area-added check-spares spare-list
+  check-hold-classes check-hold-cells check-final-port-paths check-area-added check-spares spare-list \
+  check-scan-hops check-scan-hops-bad
 
 # SCAN SHIFT
 # $(call scan_shift_check,FOLDER,NETLIST) builds cell models from the kit's Liberty,

@@ -13,7 +13,7 @@ def read_hops(path):
     hops = {}
     for row in rows:
         try:
-            hops[row["capture"]] = (row["kind"], row["same_leaf"], int(row["buffers"]), float(row["slack_ps"]))
+            hops[row["capture"]] = (row["kind"], row["same_leaf"], int(row["buffers"]), float(row["slack_ps"]), row["launch"])
         except (KeyError, ValueError) as error:
             sys.exit(f"FAIL scan hops: {path}: unreadable row {row} ({error})")
     return hops
@@ -27,21 +27,56 @@ def group_of(kind, same_leaf):
     return "same leaf" if same_leaf == "1" else "different leaves"
 
 
+def check(routed, minimum, prefix, corner):
+    """Holds every scan hop of the routed database to the hold bound, and names the
+    hops into and out of the spare flops, which sign-off's timer leaves untimed in
+    shift mode. Returns the exit status."""
+    groups = {"into spare flops": [], "out of spare flops": [], "all": []}
+    for capture, (kind, _, _, slack, launch) in routed.items():
+        if slack != slack:
+            sys.exit(f"FAIL scan hops: {capture} has no hold slack")
+        groups["all"].append((slack, capture, launch))
+        if capture.startswith(prefix):
+            groups["into spare flops"].append((slack, capture, launch))
+        if kind == "cell" and launch.startswith(prefix):
+            groups["out of spare flops"].append((slack, capture, launch))
+    status = 0
+    for name, hops in groups.items():
+        if not hops:
+            print(f"FAIL scan hops {name}: none found")
+            status = 1
+            continue
+        slack, capture, launch = min(hops)
+        verdict = "PASS" if slack >= minimum else "FAIL"
+        if verdict == "FAIL":
+            status = 1
+        print(f"{verdict} scan hops {name}: {len(hops)} hops, worst hold at {corner} in shift {slack:+.1f} ps "
+              f"(at least {minimum:+.1f} ps), {launch} to {capture}/SI")
+    return status
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--before", required=True, help="hops of the database before hold repair")
+    parser.add_argument("--before", help="hops of the database before hold repair")
     parser.add_argument("--routed", required=True, help="hops of the routed database")
     parser.add_argument("--corner", default="FF")
+    parser.add_argument("--check-min-ps", type=float,
+                        help="check mode: every hop of the routed database must keep this hold slack")
+    parser.add_argument("--spare-prefix", default="spare_")
     args = parser.parse_args()
 
-    before = read_hops(args.before)
     routed = read_hops(args.routed)
+    if args.check_min_ps is not None:
+        sys.exit(check(routed, args.check_min_ps, args.spare_prefix, args.corner))
+    if not args.before:
+        sys.exit("FAIL scan hops: --before is needed without --check-min-ps")
+    before = read_hops(args.before)
     if set(before) != set(routed):
         sys.exit("FAIL scan hops: the two databases have different scan flops")
 
     groups = {}
-    for capture, (kind, same_leaf, _, slack) in before.items():
-        routed_kind, routed_same, buffers, _ = routed[capture]
+    for capture, (kind, same_leaf, _, slack, _) in before.items():
+        routed_kind, routed_same, buffers, _, _ = routed[capture]
         if (routed_kind, routed_same) != (kind, same_leaf):
             sys.exit(f"FAIL scan hops: {capture} changed its launch between the databases")
         entry = groups.setdefault(group_of(kind, same_leaf), {"hops": 0, "buffered": 0, "buffers": 0, "slack": [], "buffered_slack": []})
