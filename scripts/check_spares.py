@@ -735,7 +735,10 @@ def check_reach(check, netlist, macros, clusters, clocks, reach):
                      + shown(f"{name} {distance:.2f} um" for distance, name in beyond))
 
 
-def check_drive(check, library, roles, settings):
+def drive_figures(library, roles, settings, masters=None):
+    """For each master (the gates by default): the worst output transition at SS into
+    the reach distance and the heaviest spare data input, and the wire it carries within
+    the transition limit into that input. Returns the load and the figures by master."""
     reach = float(settings["spare_reach"])
     limit = float(settings["spare_slew_limit"])
     wire = float(settings["spare_wire_cap"])
@@ -751,12 +754,13 @@ def check_drive(check, library, roles, settings):
     missing = [f"{master} {pin}" for capacitance, master, pin in loads if capacitance is None]
     if missing or not loads:
         raise InputError(f"no input capacitance for {', '.join(missing) or 'any spare master'}")
-    pin_load, pin_master, pin_name = max(loads)
-    gates = sorted({master for role, master in roles.items()
-                    if role != TIE_ROLE and not models[master].sequential and not models[master].clock_gate})
-    print(f"spare drive: {limit:g} ps in, {reach:g} um x {wire:g} fF/um and {pin_load:.3f} fF "
-          f"({pin_master} {pin_name}) = {reach * wire + pin_load:.3f} fF")
-    for master in gates:
+    load = max(loads)
+    pin_load = load[0]
+    if masters is None:
+        masters = sorted({master for role, master in roles.items()
+                          if role != TIE_ROLE and not models[master].sequential and not models[master].clock_gate})
+    figures = {}
+    for master in masters:
         model = models[master]
         if not model.outputs:
             raise InputError(f"{master} has no output pin")
@@ -774,6 +778,18 @@ def check_drive(check, library, roles, settings):
                 middle = (low + high) / 2
                 low, high = (middle, high) if worst(middle) <= limit else (low, middle)
             carried = low
+        figures[master] = (figure, carried)
+    return load, figures
+
+
+def check_drive(check, library, roles, settings):
+    reach = float(settings["spare_reach"])
+    limit = float(settings["spare_slew_limit"])
+    wire = float(settings["spare_wire_cap"])
+    (pin_load, pin_master, pin_name), figures = drive_figures(library, roles, settings)
+    print(f"spare drive: {limit:g} ps in, {reach:g} um x {wire:g} fF/um and {pin_load:.3f} fF "
+          f"({pin_master} {pin_name}) = {reach * wire + pin_load:.3f} fF")
+    for master, (figure, carried) in figures.items():
         text = f"spare drive {master}: {figure:.1f} ps at {reach:g} um, carries {carried:.1f} um within {limit:g} ps"
         check.result(figure <= limit, text, text, key=DRIVE_KEY + master)
 

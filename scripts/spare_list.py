@@ -4,9 +4,9 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_spares import (InputError, TIE_ROLE, cluster_clocks, find_clusters, read_inputs)  # noqa: E402
+from check_spares import (InputError, TIE_ROLE, cluster_clocks, drive_figures, find_clusters, read_inputs)  # noqa: E402
 
-COLUMNS = ("instance", "master", "x_um", "y_um", "orientation", "cluster", "clock")
+COLUMNS = ("instance", "master", "x_um", "y_um", "orientation", "cluster", "clock", "drives_um")
 
 
 def main():
@@ -20,7 +20,7 @@ def main():
 
     try:
         paths = [arguments.def_path, arguments.settings] + arguments.lef + arguments.liberty
-        settings, roles, _, _, design, netlist = read_inputs(arguments, paths)
+        settings, roles, _, library, design, netlist = read_inputs(arguments, paths)
         clusters, extra = find_clusters(design, settings["spare_prefix"], roles)
         if not clusters:
             raise InputError(f"{arguments.def_path} holds no spare clusters")
@@ -30,6 +30,10 @@ def main():
         untraced = [str(index) for index, clock in sorted(clocks.items()) if clock is None]
         if untraced:
             raise InputError(f"clusters {', '.join(untraced)} are on no traced clock")
+        # What each master drives: the wire within the transition limit at SS into the
+        # heaviest spare data input, for every master with a data output.
+        driving = sorted({master for role, master in roles.items() if role != TIE_ROLE})
+        (pin_load, pin_master, pin_name), drives = drive_figures(library, roles, settings, driving)
     except (InputError, OSError, ValueError, KeyError) as error:
         print(f"FAIL spare list: {error}")
         return 1
@@ -43,11 +47,18 @@ def main():
             if place is None:
                 print(f"FAIL spare list: {name} is not placed")
                 return 1
-            rows.append((name, master, f"{place[0]:.3f}", f"{place[1]:.3f}", place[2], str(index), clocks[index]))
+            carried = f"{drives[master][1]:.1f}" if master in drives else "-"
+            rows.append((name, master, f"{place[0]:.3f}", f"{place[1]:.3f}", place[2], str(index), clocks[index],
+                         carried))
     widths = [max(len(row[column]) for row in rows + [COLUMNS]) for column in range(len(COLUMNS))]
-    numeric = {"x_um", "y_um", "cluster"}
+    numeric = {"x_um", "y_um", "cluster", "drives_um"}
     with open(arguments.output, "w") as handle:
         handle.write(f"# Spare cells of {design.name}, written by scripts/spare_list.py from {arguments.def_path}\n")
+        handle.write(f"# drives_um: the wire that the cell's output carries within {float(settings['spare_slew_limit']):g} ps "
+                     f"of transition at SS, from a {float(settings['spare_slew_limit']):g} ps input, at "
+                     f"{float(settings['spare_wire_cap']):g} fF/um into the heaviest spare data input "
+                     f"({pin_master} {pin_name}, {pin_load:.3f} fF); a longer connection needs a spare BUFx2 "
+                     f"as a repeater. The tie cell drives only its tie net.\n")
         for row in [COLUMNS] + rows:
             cells = [value.rjust(width) if COLUMNS[column] in numeric else value.ljust(width)
                      for column, (value, width) in enumerate(zip(row, widths))]
