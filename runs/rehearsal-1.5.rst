@@ -39,8 +39,10 @@ early read factor, inverted           ``_10333_``, into ``_31363_`` (OR4) and   
 ===================================== ============================================== ===============================
 
 The nets were found by comparing the routed netlist with the RTL, cone by
-cone, over register states, with an SMT solver. The script checks each one's
-driver before it uses it, because a rebuild renames them.
+cone, over register states, with a solver that the project does not hold and
+no committed script; that search cannot be reproduced from the project. The
+script checks each net's driver before it uses it, because a rebuild renames
+them, and stops on a mismatch.
 
 Why the gate is exact
 ---------------------
@@ -77,14 +79,11 @@ CTRL's read value has 0 at bit 31 today, so the bit reads as
 ``select ? CTRL[31] : read_value[31]``. The flop's scan path stays as
 stitched.
 
-We checked the rehearsal's netlist the same way, outside the project: with
-``early_read`` replaced by ``early_read & !CTRL[31]`` and ``read_value[31]``
-by the expression above, the next state of every register and every memory
-input that the changed nets reach, 7,325 in all, equals the RTL's, and the
-spare flop's D and its gate's enable equal the two expressions above. The
-other 459 reached registers (``u_resp`` and the queue's park bits), which the
-comparison cannot pair with the RTL on the base either, have the same next
-state as on the base.
+A comparison of the rehearsal's netlist with the RTL and the changed
+expressions was made the same way, outside the project, with no committed
+script or make target and no run that shows it failing on a wrong netlist.
+It cannot be reproduced from the project and stands for nothing. The change's
+functional proof is sign-off's own (``equiv`` and ``rtl``), in release 1.6.
 
 Spares used
 -----------
