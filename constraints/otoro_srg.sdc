@@ -175,10 +175,20 @@ if {$mode ne "shift"} {
 
 # SPARE CELLS
 if {$mode ne "shift"} {
-  # The spare flops' clock gates have their enables tied low, so outside shift mode
-  # the flops never clock and the scan inputs behind them see no launch. One core
-  # period bounds those wires, which shift mode times with the flops clocked.
-  set spare_outputs [get_pins -quiet spare_*_flop_*/QN]
+  # A spare flop whose clock gate has its enable on the cluster's tie net never clocks
+  # outside shift mode, so the scan input behind it sees no launch. One core period
+  # bounds those wires, which shift mode times with the flops clocked. A flop whose
+  # gate a metal-only change has enabled is an ordinary register and stays out.
+  set spare_outputs {}
+  foreach spare_output [get_pins -quiet spare_*_flop_*/QN] {
+    if {![regexp {^(spare_[0-9]+)_flop_[0-9]+/QN$} [get_full_name $spare_output] -> spare_cluster]} {
+      error "spare flop output [get_full_name $spare_output] is not in a cluster"
+    }
+    set spare_enable [get_nets -quiet -of_objects [get_pins -quiet ${spare_cluster}_icg/ENA]]
+    if {[llength $spare_enable] == 1 && [get_full_name $spare_enable] eq "${spare_cluster}_tie_lo"} {
+      lappend spare_outputs $spare_output
+    }
+  }
   if {[llength $spare_outputs]} {
     set_max_delay $core_period -from $spare_outputs
   }
