@@ -45,5 +45,8 @@ if missing:
     print("cells without layout: " + " ".join(sorted(missing)))
     sys.exit(1)
 
-layout.write(out)
+# Without time stamps, a rebuild from the same DEF writes the same bytes.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out, options)
 print(f"wrote {out}: top {top.name}, {layout.cells()} cells")

@@ -68,7 +68,7 @@ place: $(PLACED_DEF) $(PLACED_NETLIST) $(SCAN_CHAINS) $(SPARED_NETLIST)
 
 layout-report: $(LAYOUT_DIR)/reports/placed_summary.rpt
 
-layout: layout-report
+layout: layout-report $(SPARED_NETLIST)
 
 layout-check: $(PLACED_DEF) $(SCAN_CHAINS)
 	$(FLOORPLAN_CHECK)
