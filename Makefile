@@ -107,6 +107,9 @@ picture: $(LAYOUT_PICTURE)
 # AREA TABLE
 -include scripts/area.mk
 
+# GDS LAYERS
+-include scripts/gds_layers.mk
+
 # SIGN-OFF
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
