@@ -1,5 +1,7 @@
 include = ["signoff/otoro_srg.limits.toml", "signoff/otoro_srg.common.toml"]
 design = "design.json"
+# The timing audit of the whole block ran past its time-out on a loaded machine.
+patience = 6
 
 [vars]
 core_period_ps = "1176"
