@@ -16,6 +16,9 @@ GATE_ROLE = "icg"
 FLOP_ROLE = re.compile(r"^flop_\d+$")
 KEY_PREFIX = "spare-"
 DRIVE_KEY = "spare-drive-"
+REACH_FREE_KEY = "spare-reach-free-"
+UNCONNECTED = "-"
+USED_HEADER = ["instance", "master", "pin", "net"]
 SHOWN = 20
 WIRE_STEP = 0.01
 WIRE_SEARCH = 1000.0
@@ -553,18 +556,24 @@ def check_content(check, design, macros, roles, clusters, extra, clocks):
                  f"spare clusters: {figures}; " + ("no spare cells" if not indices else "; ".join(problems[:SHOWN])))
 
 
-def check_tie_nets(check, netlist, prefix, clusters):
+def check_tie_nets(check, netlist, prefix, clusters, used=frozenset()):
+    spare_names = {name for members in clusters.values() for name in members.values()}
     problems = []
     total = 0
     for index, members in sorted(clusters.items()):
         tie_net = f"{prefix}_{index}_tie_lo"
         expected = set()
         for role, instance in members.items():
-            if role != TIE_ROLE:
+            if role != TIE_ROLE and instance not in used:
                 expected |= {(instance, pin) for pin in spare_inputs(netlist, role, instance)}
         total += len(expected)
         tie = members.get(TIE_ROLE)
-        if tie:
+        allowed = set()
+        if tie in used:
+            # A used tie cell may hold logic inputs low; its net is checked against the list.
+            allowed = {connection for connection in netlist.design.nets.get(tie_net, [])
+                       if connection[0] not in spare_names}
+        elif tie:
             outputs = [pin.name for pin in netlist.model(tie).outputs]
             for pin in outputs:
                 if netlist.net(tie, pin) != tie_net:
@@ -576,13 +585,15 @@ def check_tie_nets(check, netlist, prefix, clusters):
         connected = set(netlist.design.nets[tie_net])
         for instance, pin in sorted(expected - connected):
             problems.append(f"{instance} {pin} is on {netlist.net(instance, pin) or 'no net'}, not {tie_net}")
-        for instance, pin in sorted(connected - expected):
-            problems.append(f"{tie_net} also holds {instance} {pin}")
+        for instance, pin in sorted(connected - expected - allowed):
+            if instance not in used:
+                problems.append(f"{tie_net} also holds {instance} {pin}")
         drivers = netlist.drivers.get(tie_net, [])
-        if tie and drivers != [(tie, pin) for pin in outputs]:
+        if tie and tie not in used and drivers != [(tie, pin) for pin in outputs]:
             problems.append(f"{tie_net} is driven by {shown(' '.join(driver) for driver in drivers) or 'nothing'}")
+    free = " free" if used else ""
     check.result(clusters and not problems,
-                 f"spare inputs: {total} inputs of {len(clusters)} clusters on their own tie nets, "
+                 f"spare inputs: {total}{free} inputs of {len(clusters)} clusters on their own tie nets, "
                  "each driven by its tie cell alone",
                  "spare inputs: " + ("no clusters" if not clusters else shown(problems)))
 
@@ -610,7 +621,7 @@ def scan_sinks(netlist, net, lockups, problems, owner, depth=0):
     return reached
 
 
-def check_outputs(check, netlist, clusters, lockups):
+def check_outputs(check, netlist, clusters, lockups, used=frozenset()):
     gate_problems = []
     gate_outputs = 0
     scan_problems = []
@@ -618,7 +629,7 @@ def check_outputs(check, netlist, clusters, lockups):
     for index, members in sorted(clusters.items()):
         for role, instance in sorted(members.items()):
             model = netlist.model(instance)
-            if role in (TIE_ROLE, GATE_ROLE):
+            if role in (TIE_ROLE, GATE_ROLE) or instance in used:
                 continue
             if FLOP_ROLE.match(role):
                 flops += 1
@@ -635,22 +646,26 @@ def check_outputs(check, netlist, clusters, lockups):
                           if connection != (instance, pin.name)]
                 if others:
                     gate_problems.append(f"{instance} {pin.name} drives {shown(' '.join(other) for other in others)}")
-    check.result(clusters and not gate_problems, f"spare outputs: {gate_outputs} gate outputs open",
+    free = " free" if used else ""
+    check.result(clusters and not gate_problems, f"spare outputs: {gate_outputs}{free} gate outputs open",
                  "spare outputs: " + ("no clusters" if not clusters else shown(gate_problems)))
     check.result(clusters and not scan_problems,
-                 f"spare scan path: {flops} flop outputs reach only scan inputs, lockup latches and scan outputs",
+                 f"spare scan path: {flops}{free} flop outputs reach only scan inputs, lockup latches and scan outputs",
                  "spare scan path: " + ("no clusters" if not clusters else shown(scan_problems)))
 
 
-def check_clocks(check, netlist, prefix, clusters, clocks, members_of_chains):
+def check_clocks(check, netlist, prefix, clusters, clocks, members_of_chains, used=frozenset()):
     clock_problems = []
     enable_problems = []
     chain_problems = []
     flops = 0
+    clocked = 0
+    gates = 0
     for index, members in sorted(clusters.items()):
         gate = members.get(GATE_ROLE)
         gated_net = f"{prefix}_{index}_gclk"
-        if gate:
+        if gate and gate not in used:
+            gates += 1
             if clocks.get(index) is None:
                 clock_problems.append(f"{gate} CLK comes from {netlist.clock_of(gate, 'CLK')[1]}, not a clock port")
             if netlist.net(gate, "GCLK") != gated_net:
@@ -667,13 +682,18 @@ def check_clocks(check, netlist, prefix, clusters, clocks, members_of_chains):
             if not FLOP_ROLE.match(role):
                 continue
             flops += 1
+            if instance not in members_of_chains:
+                chain_problems.append(instance)
+            if instance in used:
+                continue
+            clocked += 1
             source, description, _ = netlist.trace(instance, "CLK", True, False)
             if not gate or source != ("cell", gate, "GCLK"):
                 clock_problems.append(f"{instance} CLK comes from {description}, not {gate or 'its cluster gate'} GCLK")
-            if instance not in members_of_chains:
-                chain_problems.append(instance)
+    free = " free" if used else ""
     check.result(clusters and not clock_problems,
-                 f"spare clocks: {flops} flops behind their own cluster gate, {len(clusters)} gates on the clock trees",
+                 f"spare clocks: {clocked}{free} flops behind their own cluster gate, {gates}{free} gates on the "
+                 "clock trees",
                  "spare clocks: " + ("no clusters" if not clusters else shown(clock_problems)))
     check.result(clusters and not enable_problems,
                  f"spare scan enable: {flops + len(clusters)} SE pins reached from {SCAN_ENABLE} through buffers "
@@ -683,14 +703,15 @@ def check_clocks(check, netlist, prefix, clusters, clocks, members_of_chains):
                  "spare chains: " + ("no clusters" if not clusters else "not on a chain: " + shown(chain_problems)))
 
 
-def check_reach(check, netlist, macros, clusters, clocks, reach):
+def check_reach(check, netlist, macros, clusters, clocks, reach, used=None):
     design = netlist.design
     spare_names = {name for members in clusters.values() for name in members.values()}
     flops = {clock: [] for clock in CLOCKS}
     for index, members in clusters.items():
-        if clocks.get(index) in flops:
+        # The flops behind a used gate load on its enable, so none of them is free.
+        if clocks.get(index) in flops and (used is None or members.get(GATE_ROLE) not in used):
             for role, name in members.items():
-                if FLOP_ROLE.match(role) and design.components[name][1]:
+                if FLOP_ROLE.match(role) and design.components[name][1] and (used is None or name not in used):
                     flops[clocks[index]].append(centre(design, macros, name))
     registers = {clock: [] for clock in CLOCKS}
     untraced = []
@@ -723,16 +744,117 @@ def check_reach(check, netlist, macros, clusters, clocks, reach):
             if distance > reach:
                 beyond.append((distance, name))
         beyond.sort(reverse=True)
-        figures = f"{len(registers[clock])} registers, {len(flops[clock])} spare flops, " \
+        kind = "spare flops" if used is None else "free spare flops"
+        figures = f"{len(registers[clock])} registers, {len(flops[clock])} {kind}, " \
                   f"worst {worst[0]:.2f} um at {worst[1]}"
         if not registers[clock]:
-            figures = f"no registers, {len(flops[clock])} spare flops"
+            figures = f"no registers, {len(flops[clock])} {kind}"
         elif not flops[clock]:
-            figures = f"{len(registers[clock])} registers, no spare flops"
+            figures = f"{len(registers[clock])} registers, no {kind}"
+        label = f"spare reach {clock}" if used is None else f"spare reach free {clock}"
         check.result(registers[clock] and not beyond,
-                     f"spare reach {clock}: {figures}, within {reach:g} um",
-                     f"spare reach {clock}: {figures}; {len(beyond)} beyond {reach:g} um: "
-                     + shown(f"{name} {distance:.2f} um" for distance, name in beyond))
+                     f"{label}: {figures}, within {reach:g} um",
+                     f"{label}: {figures}; {len(beyond)} beyond {reach:g} um: "
+                     + shown(f"{name} {distance:.2f} um" for distance, name in beyond),
+                     key=None if used is None else REACH_FREE_KEY + clock)
+
+
+def check_used(check, netlist, macros, clusters, listing):
+    design = netlist.design
+    spare_names = {name for members in clusters.values() for name in members.values()}
+    problems = []
+    listed = {}
+    for instance, master, pin, net in listing:
+        cell = listed.setdefault(instance, {"master": master, "pins": {}})
+        if master != cell["master"]:
+            problems.append(f"{instance} is listed as {cell['master']} and as {master}")
+        if pin in cell["pins"]:
+            problems.append(f"{instance} {pin} is listed twice")
+        cell["pins"][pin] = net
+
+    # Connections as listed
+    for instance, cell in sorted(listed.items()):
+        if instance not in design.components:
+            problems.append(f"{instance} is not in the DEF")
+            continue
+        if instance not in spare_names:
+            problems.append(f"{instance} is not a spare cell")
+            continue
+        master = design.components[instance][0]
+        if master != cell["master"]:
+            problems.append(f"{instance} is {master}, listed as {cell['master']}")
+            continue
+        signals = [pin for pin, fields in macros[master]["pins"].items() if fields["use"] not in ("POWER", "GROUND")]
+        for pin in sorted(set(cell["pins"]) - set(signals)):
+            problems.append(f"{instance} has no signal pin {pin}")
+        for pin in signals:
+            if pin not in cell["pins"]:
+                problems.append(f"{instance} {pin} is not listed")
+                continue
+            net = netlist.net(instance, pin) or UNCONNECTED
+            if net != cell["pins"][pin]:
+                problems.append(f"{instance} {pin} is on {net}, listed on {cell['pins'][pin]}")
+    used = {instance for instance in listed if instance in spare_names}
+    touched = sorted(index for index, members in clusters.items() if used & set(members.values()))
+    figures = f"{len(used)} cells of {len(touched)} clusters ({', '.join(str(index) for index in touched)}) used, " \
+              f"{len(spare_names) - len(used)} of {len(spare_names)} spare cells free"
+    check.result(used and not problems, f"spare used: {figures}, every used pin on its listed net",
+                 f"spare used: {figures}; " + shown(problems))
+
+    # Gate groups
+    group_problems = []
+    gates = 0
+    for index, members in sorted(clusters.items()):
+        if members.get(GATE_ROLE) in used:
+            gates += 1
+            group_problems += [f"{name} is behind the used {members[GATE_ROLE]} but not listed"
+                               for role, name in sorted(members.items()) if FLOP_ROLE.match(role) and name not in used]
+    check.result(not group_problems, f"spare used groups: {gates} used gates listed with every flop behind them",
+                 "spare used groups: " + shown(group_problems))
+    return used
+
+
+# Scan inputs reached through buffers and inverter pairs
+def scan_targets(netlist, net, inverted=False, depth=0):
+    reached = set()
+    for instance, pin in netlist.sinks(net):
+        if not inverted:
+            reached.add((instance, pin))
+        model = netlist.model(instance) if instance != "PIN" else None
+        if model and model.repeater and depth < 50:
+            output = netlist.net(instance, model.outputs[0].name)
+            if output:
+                reached |= scan_targets(netlist, output, inverted != (model.repeater == "inverter"), depth + 1)
+    return reached
+
+
+def check_used_chains(check, netlist, clusters, used, order, lockups):
+    problems = []
+    flops = 0
+    for index, members in sorted(clusters.items()):
+        for role, instance in sorted(members.items()):
+            if not FLOP_ROLE.match(role) or instance not in used:
+                continue
+            flops += 1
+            if instance not in order:
+                problems.append(f"{instance} is on no chain")
+                continue
+            before, after = order[instance]
+            # Repair splits long scan hops with inverter pairs.
+            source, description, path = netlist.trace(instance, "SI", True, False)
+            inverters = sum(1 for cell in path if netlist.model(cell).repeater == "inverter")
+            if (source or ())[:2] != before:
+                expected = f"port {before[1]}" if before[0] == "port" else before[1]
+                problems.append(f"{instance} SI comes from {description}, not {expected}")
+            elif inverters % 2:
+                problems.append(f"{instance} SI is {description} inverted")
+            net = netlist.net(instance, "QN")
+            target = after if after[0] == "PIN" else (after[1], "D" if after[1] in lockups else "SI")
+            if net is None or target not in scan_targets(netlist, net):
+                expected = f"port {after[1]}" if after[0] == "PIN" else " ".join(target)
+                problems.append(f"{instance} QN does not reach {expected}")
+    check.result(not problems, f"spare used scan path: {flops} used flops between their chain neighbours",
+                 "spare used scan path: " + shown(problems))
 
 
 def drive_figures(library, roles, settings, masters=None):
@@ -820,26 +942,60 @@ def check_unmoved(check, design, placed, prefix):
 
 
 # INPUTS
+# Each element's scan source and scan load. The scan-in end takes the form that a trace
+# returns and the scan-out end the form of a DEF net pin.
+def chain_order(chains):
+    order = {}
+    for scan_in, elements, scan_out in chains:
+        ends = [("port", scan_in)] + [("cell", name) for name in elements] + [("PIN", scan_out)]
+        for number, name in enumerate(elements, 1):
+            order[name] = (ends[number - 1], ends[number + 1])
+    return order
+
+
 def read_chains(path):
     members = set()
     lockups = set()
-    chains = 0
+    chains = []
     with open(path) as handle:
         for line in handle:
             words = line.split()
             if not words:
                 continue
-            if words[0] == "chain":
-                chains += 1
+            if words[0] == "chain" and len(words) >= 4:
+                chains.append((words[2], [], words[3]))
             elif words[0] == "excluded":
                 continue
             elif len(words) == 2 and chains:
                 (lockups if words[1] == "lockup" else members).add(words[0])
+                chains[-1][1].append(words[0])
             else:
                 raise InputError(f"{path}: cannot read {line.strip()[:60]!r}")
     if not chains:
         raise InputError(f"{path}: no chains")
-    return members, lockups
+    return members, lockups, chain_order(chains)
+
+
+def read_used(path):
+    rows = []
+    header = False
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.rstrip("\r\n")
+            if not text.strip() or text.startswith("#"):
+                continue
+            fields = text.split("\t")
+            if not header:
+                if fields != USED_HEADER:
+                    raise InputError(f"{path}:{number}: header is not {' '.join(USED_HEADER)} (tab separated)")
+                header = True
+            elif len(fields) != len(USED_HEADER) or not all(field.strip() == field and field for field in fields):
+                raise InputError(f"{path}:{number}: cannot read {text[:60]!r}")
+            else:
+                rows.append(tuple(fields))
+    if not rows:
+        raise InputError(f"{path}: lists no used cells")
+    return rows
 
 
 def read_inputs(arguments, paths):
@@ -876,26 +1032,35 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--pending")
+    parser.add_argument("--used", help="the change's list of used spare cells: instance, master, pin, net")
     arguments = parser.parse_args()
 
     try:
         paths = [arguments.def_path, arguments.chains, arguments.settings] + arguments.lef + arguments.liberty
-        paths += [path for path in (arguments.placed, arguments.pending) if path]
+        paths += [path for path in (arguments.placed, arguments.pending, arguments.used) if path]
         settings, roles, macros, library, design, netlist = read_inputs(arguments, paths)
 
         # Clusters and their clocks
         check = SpareCheck(read_pending(arguments.pending) if arguments.pending else ())
         prefix = settings["spare_prefix"]
-        members_of_chains, lockups = read_chains(arguments.chains)
+        members_of_chains, lockups, order = read_chains(arguments.chains)
+        listing = read_used(arguments.used) if arguments.used else None
         clusters, extra = find_clusters(design, prefix, roles)
         clocks = cluster_clocks(netlist, clusters)
 
+        # Cells used by a change
+        used = frozenset()
+        if listing is not None:
+            used = check_used(check, netlist, macros, clusters, listing)
+            check_used_chains(check, netlist, clusters, used, order, lockups)
+
         # Structure, reach and drive
         check_content(check, design, macros, roles, clusters, extra, clocks)
-        check_tie_nets(check, netlist, prefix, clusters)
-        check_outputs(check, netlist, clusters, lockups)
-        check_clocks(check, netlist, prefix, clusters, clocks, members_of_chains)
-        check_reach(check, netlist, macros, clusters, clocks, float(settings["spare_reach"]))
+        check_tie_nets(check, netlist, prefix, clusters, used)
+        check_outputs(check, netlist, clusters, lockups, used)
+        check_clocks(check, netlist, prefix, clusters, clocks, members_of_chains, used)
+        check_reach(check, netlist, macros, clusters, clocks, float(settings["spare_reach"]),
+                    used if listing is not None else None)
         check_drive(check, library, roles, settings)
         if arguments.placed:
             check_unmoved(check, design, Design(arguments.placed), prefix)
@@ -904,7 +1069,11 @@ def main():
         return 1
 
     # Rows that no check read
-    for key in sorted(key for key in check.pending - check.seen if key.startswith(KEY_PREFIX)):
+    # The reach on free flops is read only with a change's list, so the base's check passes its rows over.
+    unread = {key for key in check.pending - check.seen if key.startswith(KEY_PREFIX)}
+    if not arguments.used:
+        unread = {key for key in unread if not key.startswith(REACH_FREE_KEY)}
+    for key in sorted(unread):
         check.expect(False, f"{key} is listed as pending, but this check does not run it")
     print(f"{check.passes} passed, {len(check.failures)} failed, {len(check.listed)} failed and listed as pending")
     return 1 if check.failures else 0
