@@ -1,7 +1,10 @@
 TOP := otoro_srg
-# One database is signed off at both grades, 850 MHz and 900 MHz.
-CONFIG := signoff/$(TOP).toml
-CONFIG_900 := signoff/$(TOP)_900.toml
+# Release 1.6 is a metal-only change on release 1.5.1's routed database, and each is
+# signed off at both grades, 850 MHz and 900 MHz.
+CONFIG := signoff/$(TOP)_eco.toml
+CONFIG_900 := signoff/$(TOP)_eco_900.toml
+BASE_CONFIG := signoff/$(TOP).toml
+BASE_CONFIG_900 := signoff/$(TOP)_900.toml
 SDC := constraints/$(TOP).sdc
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export SDC
@@ -19,7 +22,8 @@ SLVT_MAX_PERCENT := 32
 $(shell mkdir -p $(STAMPS))
 
 .DEFAULT_GOAL := all
-.PHONY: all synth layout place picture equivalence equivalence-synth equivalence-placed model bench bench-four-state signoff ci
+.PHONY: all synth layout place picture equivalence equivalence-synth equivalence-placed model bench bench-four-state \
+  signoff signoff-base ci
 
 include tools/tools.mk
 
@@ -33,7 +37,7 @@ stamp = $(shell sum=$$( { sha256sum $(2) 2>&1; echo '$(3)'; } | sha256sum | cut 
   [ "$$(cat $(STAMPS)/$(1).sha256 2>/dev/null)" = "$$sum" ] || echo $$sum > $(STAMPS)/$(1).sha256)$(STAMPS)/$(1).sha256
 update = cmp -s $(1) $(2) || cp $(1) $(2)
 
-all: synth layout equivalence handoff
+all: synth layout equivalence handoff change-all
 
 # SYNTHESIS
 synth: $(NETLIST)
@@ -53,7 +57,7 @@ $(NETLIST) $(SYNTH_DIR)/cells.rpt: $(SYNTH_DIR)/synth.done ;
 # PLACED_DEF, PLACED_NETLIST, FINAL_NETLIST and FLOORPLAN_CHECK.
 -include flow/layout.mk
 -include flow/handoff.mk
--include flow/rehearsal.mk
+-include eco/eco.mk
 ifeq ($(wildcard flow/layout.mk),)
 layout place:
 	@echo "flow/layout.mk is missing"; exit 1
@@ -115,26 +119,39 @@ picture: $(LAYOUT_PICTURE)
 SIGNOFF_FLAGS ?=
 
 # Both grades run even when the first fails, so that one run shows every miss.
+# signoff judges release 1.6, and signoff-base release 1.5.1, its start.
 signoff: all
 	$(FLOORPLAN_CHECK)
 	$(FINAL_FLOORPLAN_CHECK)
 	$(MAKE) checks
+	$(MAKE) checks-change
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(CONFIG_900) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
+
+signoff-base: synth layout equivalence handoff
+	$(FLOORPLAN_CHECK)
+	$(FINAL_FLOORPLAN_CHECK)
+	$(MAKE) checks
+	status=0; \
+	signoff run $(BASE_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(BASE_CONFIG_900) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # CI
 # The flow runs through detailed placement and scan stitching. Its gates and the
 # floorplan check are each seen to reject a bad input in every run.
 ci:
+	$(MAKE) eco-sources
+	signoff run $(BASE_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-ci-base
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci
 	signoff run $(CONFIG_900) --only lock,design,bench --out $(BUILD)/signoff-ci-900
 	$(MAKE) place
 	$(MAKE) layout-gates-bad
 	$(MAKE) equivalence-placed
-	signoff run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
-	signoff run $(CONFIG_900) --early $(PLACED_DEF) --out $(BUILD)/signoff-early-900
+	signoff run $(BASE_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+	signoff run $(BASE_CONFIG_900) --early $(PLACED_DEF) --out $(BUILD)/signoff-early-900
 	$(FLOORPLAN_CHECK)
 	! $(MAKE) layout-check-bad
 	$(MAKE) check-scan check-reset check-slvt check-utilization SCAN_NETLIST=$(PLACED_NETLIST) SCAN_CHAIN_FILE=$(SCAN_CHAINS) \

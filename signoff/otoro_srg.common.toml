@@ -1,8 +1,3 @@
-[files]
-synth = "build/layout/spared.v"
-def = "build/backend/final.def"
-gds = "build/backend/final.gds"
-
 # MODES
 # Each grade's configuration sets core_period_ps.
 [[mode]]

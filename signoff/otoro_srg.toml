@@ -6,6 +6,14 @@ patience = 6
 [vars]
 core_period_ps = "1176"
 
+# RELEASE BUILD
+# The reference for equivalence is the netlist right after the spare stage, which
+# holds the spare clusters that the routed netlist holds.
+[files]
+synth = "build/layout/spared.v"
+def = "build/backend/final.def"
+gds = "build/backend/final.gds"
+
 # RELEASE GOALS
 # One routed database is signed off at both grades. The snoop rate and the die area
 # are goals of the specification's limits.

@@ -7,10 +7,10 @@ set_routing_layers -signal $signal_layers -clock M6-M7
 assign_net_layers M6-M7 [clock_trunk_nets]
 
 set block [ord::get_db_block]
-set rehearsal_dir $::env(REHEARSAL_DIR)
-set reports $rehearsal_dir/reports
-file mkdir $reports
-set report [open $reports/rehearsal.rpt w]
+set change_dir $::env(CHANGE_DIR)
+set reports $change_dir/reports
+file mkdir $reports $change_dir/backend
+set report [open $reports/change.rpt w]
 
 # NETS OF THE CHANGE
 # The routed netlist has no net that equals the early read. Synthesis builds it as two
@@ -23,7 +23,7 @@ set report [open $reports/rehearsal.rpt w]
 set early_factor_n _10333_
 set early_factor _10207_
 
-# The other nets were found by comparing the release 1.5 routed netlist with the RTL.
+# The other nets are named as the routed netlist of release 1.5.1 has them.
 set write_strobe _27139_     ;# write access to CTRL
 set core_reset net53971      ;# synchronized core reset, active high
 set control_select_n net53045  ;# read address is not CTRL
@@ -47,7 +47,7 @@ proc find_inst {name} {
 }
 
 # Names from synthesis and repair change with a rebuild, so each net is held to the
-# cell that drove it in release 1.5 before it is used.
+# cell that drove it in release 1.5.1 before it is used.
 foreach {name driver pin} [list $early_factor_n _31362_ Y $early_factor _31236_ Y $write_strobe _48149_ Y \
     $core_reset load_slew53971 Y $control_select_n load_slew53045 Y] {
   set source [[find_net $name] getFirstOutput]
@@ -148,11 +148,48 @@ puts $report "Clusters: west $west, east $east, repeaters in [join $repeaters {,
 
 # CONNECTIONS
 # Each change moves one pin to another net. The nets that lose or gain a pin are
-# kept, so that only their wires are taken off for the router.
+# kept, so that only their wires are taken off for the router. Every move is also
+# written down, with a new net by its name and an existing one by its chain of drivers
+# back through buffers, so that the reference for equivalence can replay it on the
+# netlist written before placement, where repair buffers do not exist yet.
 set touched {}
 set used {}
+set created {}
+set moves {}
+
+proc driver_chain {net} {
+  set chain {}
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set ports [$net getBTerms]
+      if {[llength $ports] == 0} {
+        error "net [$net getName] has no driver"
+      }
+      lappend chain port:[[lindex $ports 0] getName]
+      return $chain
+    }
+    set inst [$driver getInst]
+    lappend chain [$inst getName]/[[$driver getMTerm] getName]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match HB* $master]} {
+      return $chain
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1 || [[lindex $inputs 0] getNet] eq "NULL"} {
+      error "buffer [$inst getName] has no single driven input"
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+}
+
 proc move_pin {inst_name pin net} {
-  global touched used spare_prefix
+  global touched used spare_prefix created moves
   set inst [find_inst $inst_name]
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
@@ -164,12 +201,22 @@ proc move_pin {inst_name pin net} {
     dict set used $inst_name [$inst isDoNotTouch]
     $inst setDoNotTouch 0
   }
+  if {[lsearch -exact $created [$net getName]] >= 0} {
+    lappend moves [list $inst_name $pin new [$net getName] [$net getName]]
+  } else {
+    lappend moves [list $inst_name $pin existing [join [driver_chain $net] ,] [$net getName]]
+  }
   $iterm disconnect
   $iterm connect $net
   dict set touched [$net getName] $net
 }
 
 proc new_net {name} {
+  global created
+  if {[[ord::get_db_block] findNet $name] ne "NULL"} {
+    error "net $name is already in the database"
+  }
+  lappend created $name
   return [odb::dbNet_create [ord::get_db_block] $name]
 }
 
@@ -272,16 +319,53 @@ detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer M2 -top_routin
 check_antennas
 check_placement -verbose
 
-write_db $rehearsal_dir/rehearsal.odb
-write_def $rehearsal_dir/final.def
-write_verilog $rehearsal_dir/final.v
+# The hand-off views read the database under the routed stage's name.
+write_db $change_dir/backend/10_eco.odb
+write_def $change_dir/final.def
+write_verilog $change_dir/final.v
+
+# LISTS OF THE CHANGE
+# The clock gate also clocks its cluster's second flop, so a used gate brings its whole
+# group into the used list.
+foreach name [dict keys $used] {
+  if {[regexp "^(${spare_prefix}_\\d+)_icg\$" $name -> cluster]} {
+    foreach member [list ${cluster}_flop_0 ${cluster}_flop_1] {
+      if {![dict exists $used $member]} {
+        dict set used $member [[find_inst $member] isDoNotTouch]
+      }
+    }
+  }
+}
+set out [open $change_dir/used_spares.tsv w]
+puts $out "instance\tmaster\tpin\tnet"
+foreach name [lsort -dictionary [dict keys $used]] {
+  set inst [find_inst $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+      puts $out [join [list $name [[$inst getMaster] getName] [[$iterm getMTerm] getName] \
+        [expr {$net eq "NULL" ? "-" : [$net getName]}]] \t]
+    }
+  }
+}
+close $out
+
+set out [open $change_dir/connections.tsv w]
+puts $out "instance\tpin\tkind\ttarget\tnet"
+foreach name $created {
+  puts $out [join [list - - net $name $name] \t]
+}
+foreach move $moves {
+  puts $out [join $move \t]
+}
+close $out
 
 # TIMING AFTER
 extract_parasitics -ext_model_file $extraction_rules -for_timing
 reread_constraints
 
 puts $report "\nSpares used:"
-foreach name [lsort [dict keys $used]] {
+foreach name [lsort -dictionary [dict keys $used]] {
   puts $report [format "  %-22s %s" $name [[[find_inst $name] getMaster] getName]]
 }
 
@@ -310,4 +394,4 @@ report_checks -path_delay max -to [get_pins [lindex $staging_after 1]] -format f
 report_checks -path_delay max -through [get_pins ${east}_nand_0/Y] -format full_clock_expanded -digits 1 \
   > $reports/early_read_path.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $reports/electrical.rpt
-puts [exec cat $reports/rehearsal.rpt]
+puts [exec cat $reports/change.rpt]
