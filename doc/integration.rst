@@ -380,6 +380,100 @@ Group          Corner Setup block  Setup model  Hold block   Hold model
 ``ahb_``       FF     +891.0       +890.8       -173.6       -173.7
 ============== ====== ============ ============ ============ ============
 
+Release 1.5.1
+-------------
+
+Release 1.5.1 is release 1.5's layout, with a reference for sign-off's
+equivalence that holds the spare cells (plan, Release 1.5.1). The layout, the
+LEF and the views are release 1.5's. The spare list gains the column
+``drives_um``, the wire that each master drives within the 100 ps limit at SS
+into the heaviest spare data input, so that a change can be planned from the
+hand-off alone:
+
+============== ============
+Master         drives_um
+============== ============
+BUFx2          88.0
+ICGx1          40.9
+SDFHx1 (flop)  37.3
+INVx1          32.8
+NOR2x1         32.8
+AOI22x1        29.2
+OAI22x1        27.8
+NAND2xp5       18.6
+XOR2xp5        12.7
+============== ============
+
+A longer wire takes one or more spare ``BUFx2`` as repeaters.
+
+Release 1.6
+-----------
+
+Release 1.6 adds one control bit, CTRL[31] EARLY_READ_DIS, which turns off
+the early read of the next line on D2H Data (interface, Registers and Data
+return and D2H Data). It lets the NIC's software take the newest part of the
+data return out of use in the field. The change is made in the metal and via
+layers of release 1.5.1 alone, from its spare cells, with every cell, tap and
+filler where the base put it (plan, Release 1.6). With the bit clear, its
+reset value, the block behaves as release 1.5.1.
+
+Software sets or clears the bit by a read-modify-write of CTRL that keeps
+bits 2:0 and writes bits 30:3 as 0:
+
+::
+
+    ctrl = read32(SRG_BASE + 0x00) & 0x7;          /* keep bits 2:0 */
+    write32(SRG_BASE + 0x00, ctrl | 0x80000000);   /* set EARLY_READ_DIS */
+    write32(SRG_BASE + 0x00, ctrl);                /* clear it */
+
+The write can be made at any time, with snoops and lines in flight, and
+nothing needs to be quiesced. It takes effect from the next line transition
+on D2H Data, and no chunk is lost, repeated or reordered. With the bit set,
+each pulled line streamed past the staging memory and followed by a line
+from a memory costs one idle D2H Data cycle, so D2H Data loses at most one
+cycle in five. A streamed pulled line alternating with a write-back line
+runs at 800 chunks per 1,000 cycles with the bit set and at 1,000 with it
+clear. Software that writes ones to CTRL's unused bits must stop doing so,
+because bit 31 would then turn the early read off.
+
+What the NIC top sees change from release 1.5.1:
+
+================== ==========================================================
+View               Change from release 1.5.1
+================== ==========================================================
+ports and pins     none
+registers          CTRL[31] is EARLY_READ_DIS, and CTRL[30:3] must be
+                   written 0
+LEF                none: sign-off holds the built LEF byte for byte to
+                   ``handoff/otoro_srg.lef``, at both grades
+port budgets       none
+SDC                the same constraints. The two flops behind the used
+                   clock gate leave the one-period bound on spare flop
+                   outputs, because they now clock in functional mode
+timing models      written again from the changed database
+scan chains        the same 8 chains and 8,146 flops, the bit's flop in the
+                   place that release 1.5 stitched
+spare cells        the list marks the used cells, the whole gate group of
+                   the used clock gate included
+netlist, GDS, SPEF the change's cells connected in metal, and only the nets
+                   whose pins changed routed again. No cell is added,
+                   removed, resized or moved
+================== ==========================================================
+
+The views of release 1.6 are in ``build/eco/handoff/``, with the file names
+and writers of the base, written from the changed database: the netlist,
+DEF, GDS and SPEF, the timing models of each corner, the standalone SDC of
+each grade and mode, the LEF, the scan chain file and the spare list with
+the used cells marked.
+The change is drawn on twelve mask layers, M2 to M7 and V1 to V6, which
+``changed_layers.txt`` of the hand-off lists with the shapes added and
+removed; M1, M8, M9, V7 to V9 and every base layer are release 1.5.1's.
+
+The RTL and testbench changes of release 1.6 are patches that the build
+applies to copies, so the base still rebuilds from the same commit. The
+next full base release merges them into ``rtl/`` and ``tb/``, and its new
+layout then holds the bit in cells of its own.
+
 Timing models
 -------------
 

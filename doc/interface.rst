@@ -566,14 +566,47 @@ starts in its cycle, that cannot go to the entries in its cycle waits in the
 skid register or the stage instead of its staging slot while at most two of
 the three places are taken, so that the line does not pay a staging write
 and read. When a line's last chunk goes to the entries from the stage or the
-skid register, the next line in order reads its chunk 0 in the same cycle.
+skid register, the next line in order reads its chunk 0 in the same cycle
+(the early read).
 
-With ``d2h_dat_ready`` held high, D2H Data is idle in a cycle only while the
-next chunk in line order is not yet in the block. A chunk of a pulled line is
-in the block from the second cycle after its beat's handshake, and chunk 1 of
-a write-back line from the cycle after its chunk 0 is taken. A beat
-handshaken on ``cdat_`` in cycle C is therefore sent on D2H Data in C+2 at the
-earliest.
+The early read happens only where a streamed line, a pulled line whose last
+chunk passes the staging memory, is followed by a line that is readable from
+a memory: a write-back line, or a pulled line whose chunk 0 is in its slot.
+Lines read from the memories need no early read. The ordinary fetch reads
+the next line's chunk 0 in the cycle after the last chunk's read, so they
+keep one chunk a cycle.
+
+With ``d2h_dat_ready`` held high and EARLY_READ_DIS clear, D2H Data is idle
+in a cycle only while the next chunk in line order is not yet in the block.
+A chunk of a pulled line is in the block from the second cycle after its
+beat's handshake, and chunk 1 of a write-back line from the cycle after its
+chunk 0 is taken. A beat handshaken on ``cdat_`` in cycle C is therefore sent
+on D2H Data in C+2 at the earliest.
+
+While CTRL.EARLY_READ_DIS is 1 the block makes no early read, and the next
+line's chunk 0 waits for the ordinary fetch a cycle later. Each streamed line
+that is followed by a line from a memory then leaves one idle D2H Data cycle,
+although the next chunk is in the block. Every other transition, and the
+data, UQID and order of every chunk, stay as with the bit clear. The bit
+costs at most one cycle in five, because an idle cycle needs the two chunks
+of a streamed line before it and the two chunks of a line from a memory
+after it. A streamed pulled line alternating with a write-back line, with
+``d2h_dat_ready`` held high, reaches that bound:
+
+================== ===============================================
+EARLY_READ_DIS     D2H Data chunks per 1,000 core cycles
+================== ===============================================
+0                  1,000
+1                  800 (four chunks in five cycles)
+================== ===============================================
+
+The bit can be written at any time, with lines in flight. The write reaches
+the core through the register crossing at no fixed phase to the data return,
+so the new value takes effect from the next line transition (the cycle in
+which a line's last chunk goes to the entries), where it decides whether
+that transition makes an early read. A change never loses,
+repeats or reorders a chunk. Its only effect is whether an idle cycle
+appears where a streamed line is followed by a line from a memory.
 
 There are 32 staging slots. A data pull names the lowest free slot in
 ``pull_slot``. The slot is held from the decision until chunk 1 of its line
@@ -829,7 +862,8 @@ get a zero-wait OKAY.
 Offset    Name           Access  Reset   Contents
 ========= ============== ======= ======= ======================================
 0x00      CTRL           RW      0x3     [0] PARITY_EN, [1] COUNT_EN,
-                                         [2] PERR_INJECT
+                                         [2] PERR_INJECT, [30:3] reserved,
+                                         [31] EARLY_READ_DIS
 0x04      STATUS         RO      \-      [0] MIRROR_READY, [1] PERR_VALID,
                                          [12:8] queue occupancy (0 to 16)
 0x08      SNOOP_COUNT    RW, WC  0       responses registered (one per snoop
@@ -852,6 +886,10 @@ Offset    Name           Access  Reset   Contents
 ========= ============== ======= ======= ======================================
 
 WC means that a write of any value clears the counter. Unused bits read 0.
+CTRL[30:3] are reserved and must be written 0. EARLY_READ_DIS (reset 0, from
+release 1.6) turns the early read of the next line off while it is 1 (Data
+return and D2H Data). Like bits 2:0 it is cleared by the core reset and kept
+through a fabric reset.
 Writing 1 to bit 31 clears the whole of PERR_LOG. STATUS.PERR_VALID equals
 PERR_LOG[31]. Several ignored requests in one core cycle add one to
 PROTO_COUNT.
@@ -878,18 +916,26 @@ then takes snoops until its 16 queue entries are full.
 The block accepts one snoop per cycle while the link offers a clean snoop
 every cycle and D2H Resp is always ready. A mirror write or a bank conflict
 costs one cycle, and a dirty line two cycles of D2H Data. The workload run
-prints two figures:
+prints the first two figures below, and a directed case with EARLY_READ_DIS
+set the third:
 
-================================ ==========================================
-Figure                           Definition and bar
-================================ ==========================================
-FIGURE snoop_rate_permille N     snoops accepted per 1,000 core cycles over
-                                 a window of at least 4,096 cycles of clean
-                                 snoops offered every cycle, which must be
-                                 1,000
-FIGURE dirty_rate_permille N     D2H Data chunks per 1,000 core cycles over
-                                 a window of at least 1,024 cycles of dirty
-                                 snoops, D2H Data always ready and the cache
-                                 returning pulled lines at once, planned
-                                 at 1,000
-================================ ==========================================
+====================================== ====================================
+Figure                                 Definition and bar
+====================================== ====================================
+FIGURE snoop_rate_permille N           snoops accepted per 1,000 core
+                                       cycles over a window of at least
+                                       4,096 cycles of clean snoops offered
+                                       every cycle, which must be 1,000
+FIGURE dirty_rate_permille N           D2H Data chunks per 1,000 core
+                                       cycles over a window of at least
+                                       1,024 cycles of dirty snoops, D2H
+                                       Data always ready and the cache
+                                       returning pulled lines at once,
+                                       planned at 1,000
+FIGURE dirty_rate_bit_set_permille N   D2H Data chunks per 1,000 core
+                                       cycles over a window of streamed
+                                       pulled lines alternating with
+                                       write-back lines, D2H Data always
+                                       ready and EARLY_READ_DIS 1, which
+                                       must be 800
+====================================== ====================================
