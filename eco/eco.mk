@@ -169,9 +169,10 @@ $(ECO_SYNTH_DIR)/synth.done: $(call stamp,eco-synth,$(ECO_PATCHES) tools/synth.t
 	$(call synthesize,$(ECO_SYNTH_DIR),)
 	touch $@
 
-$(ECO_DIR)/eq.done: RTL = $(ECO_RTL)
-$(ECO_DIR)/eq.done: $(call stamp,eco-eq,$(EQ_INPUTS) $(ECO_PATCHES)) $(CHANGE_NETLIST) $(ECO_SYNTH_DIR)/synth.done
-	$(call equivalence,$(abspath $(CHANGE_NETLIST)),$(abspath $(ECO_SYNTH_DIR)/stages),$(ECO_EQ_DIR)/final)
+# Without the resets named, the checker found no relation between the registers.
+# The routed netlist comes from release 1.5.1's synthesis, whose stages guide it.
+$(ECO_DIR)/eq.done: $(call stamp,eco-eq,$(EQ_INPUTS) $(ECO_PATCHES) tools/proofs.mk) $(CHANGE_NETLIST) $(ECO_DIR)/sources.done
+	$(call held_equivalence,$(ECO_RTL),$(abspath $(CHANGE_NETLIST)),$(abspath $(SYNTH_DIR)/run/stages),$(ECO_EQ_DIR)/final,)
 	touch $@
 
 equivalence-change: $(ECO_DIR)/eq.done
