@@ -14,8 +14,11 @@ L-1 to L-5 the layout of release 1.2. DR-19 and DR-21 from the plan's review
 were taken up in that layout. DR-31 to DR-33 are the review of the release 1.3
 plan (area recovery on the frozen outline), RV-4 a finding on release 1.3's
 records, DR-34 to DR-36 the review of the release 1.4 plan (a 900 MHz
-grade of the same block), and DR-37 to DR-40 the review of the release 1.5
-plan (spare cells for metal-only changes). The fixes
+grade of the same block), DR-37 to DR-40 the review of the release 1.5
+plan (spare cells for metal-only changes), and DR-41 to DR-44 the review of
+the release 1.5.1 and 1.6 plans (equivalence with the spare cells, and the
+first metal-only change). RV-5 to RV-8 are findings on release 1.5's sign-off
+and records, taken up in release 1.5.1. The fixes
 are in the design plan and in the Interface document. Tests are testbench runs
 (``+test=NAME``), the message and pipeline models, and flow runs, named as in
 their run records. A run marked "to be run" has not run yet, and a directed test
@@ -670,3 +673,102 @@ marked "to be written" does not exist yet.
        placed core is 55.81%, within the utilization check's 56%.
      - the area table and the utilization check of the release build (runs
        outputs-1.5 and signoff-1.5)
+   * - DR-41
+     - The plan stated the bit's effect for back-to-back lines from the
+       memories, with an idle cycle and about 667 chunks per 1,000 cycles.
+       The early read fires only where a line's last chunk leaves from the
+       stage or the skid register. Between two write-back lines the ordinary
+       fetch reads line 2's chunk 0 a cycle after line 1's chunk 1, so with
+       the bit set D2H Data has no gap, the planned case cannot fail on
+       release 1.5.1, and a goal near 667 fails. The bench only printed the
+       dirty rate, so a mutant that always disables the early read would
+       survive.
+     - high
+     - The effect is one idle cycle where a streamed line is followed by a
+       line readable from a memory. The rate is given for a named pattern, a
+       streamed pulled line alternating with a write-back line, at 800 with
+       the bit set and 1,000 with it clear. That transition is tested with
+       the bit set and clear, and the bench fails on a missed rate.
+     - the patched testbench's directed cases (to be written), the goal
+       ``bench_dirty_rate_bit_set_permille`` (release-1.6 runs, to be run)
+   * - DR-42
+     - The ahb run writes 0xFFFF_FFF8 to CTRL and expects it to read 0 ("CTRL
+       unused bits"). With bit 31 defined it reads 0x8000_0000, and the run
+       leaves the early read off for the rest of its cases, so the locked
+       testbench fails on the patched RTL and no longer shows the bit-clear
+       block unchanged. Software that writes ones to reserved bits would
+       turn the early read off.
+     - high
+     - The testbench patch replaces that one expectation, named with its
+       reason, and the other locked runs pass unchanged. A proof of the
+       patched RTL against release 1.5.1's, with no CTRL write carrying bit
+       31, shows the bit-clear block unchanged. The register map says that
+       CTRL[30:3] must be written 0.
+     - the patched bench (to be written), the bit-clear proof's run record
+       (to be run)
+   * - DR-43
+     - The used clock gate also clocks its cluster's second flop, which then
+       loads 0 on every CTRL write and reset. A reference built less the used
+       cells leaves that flop's clock undriven, so from a start of 1 and a
+       CTRL write the final netlist gives 0 and the reference 1, and
+       ``equiv`` fails. The spare check would pass that flop as the base left
+       it, although it is no longer free, and without it a register at the
+       west end of the lower band is about 39 um from a free core spare flop.
+     - medium
+     - The whole gate group counts as used. The reference holds every spare
+       cell, with the change's connections replayed on release 1.5.1's
+       reference, and ``rtl`` and our own proof compare with the patched RTL.
+       The spare check marks the second flop used, measures the reach after
+       the change on the free flops, and lists each register that it misses.
+     - sign-off's ``equiv`` on the change with the replayed reference
+       (release-1.6 runs, to be run), the spare check with the used list and
+       its bad input, a used cell missing from the list
+   * - DR-44
+     - The SDC is shared by the release 1.5.1 and 1.6 configurations, which
+       one make runs. A list of used flops read from the build would take the
+       bit's flop out of the one-period bound in release 1.5.1's sign-off as
+       well, where that flop never clocks in func mode, and the scan input
+       behind it would be unconstrained (as in run spares-1.5, item 2).
+     - low
+     - The SDC picks the spare flops whose clock gate enable is still on its
+       cluster's tie net, so each database decides for itself.
+     - ``constrained`` in both releases' sign-off (run signoff-1.5.1 passes;
+       release 1.6's runs to be run)
+   * - RV-5
+     - Sign-off's equivalence left 29 spare flops undecided at both grades
+       (runs signoff-1.5 and release-1.5), and the pending row put the fault
+       on the command. It compared the routed netlist with the synthesized
+       netlist, which lacks the 72 spare flops that the spare stage adds.
+     - high
+     - A stage writes the netlist right after the spare stage, with the
+       clusters and the layout's names, and both configurations take it as
+       the reference. Nothing in the layout moves.
+     - the spared-netlist stage and ``equiv`` in run signoff-1.5.1 (8,153 of
+       8,153 registers at both grades)
+   * - RV-6
+     - The rehearsal's record said that its netlist had been compared with the
+       RTL outside the project, with no committed script, make target or
+       failing case behind it.
+     - medium
+     - The record says that this comparison cannot be reproduced from the
+       project and stands for nothing. The change's functional proof is
+       sign-off's own, in release 1.6.
+     - run rehearsal-1.5 (its record)
+   * - RV-7
+     - Sign-off's timer holds an unused spare gate's output at 0 in shift
+       mode and leaves the hops into and out of the spare flops untimed, so
+       their hold rested on the layout's scan hop report alone (run
+       spares-1.5, item 3).
+     - medium
+     - ``check-scan-hops`` holds every shift hop of the routed database at
+       FF to the hold goal of +5.9 ps and names the spare hops.
+     - ``check-scan-hops`` in ``make checks``, and its bad bound of 10 ps,
+       which must fail on the spare hops
+   * - RV-8
+     - The hand-off spare list gave each cell's master, place and clock, but
+       not how far its output reaches, so a change could not be planned from
+       the hand-off alone.
+     - low
+     - The list gives, for each master, the wire that it drives within
+       100 ps at SS into the heaviest spare data input.
+     - the ``drives_um`` column of ``spare_cells.txt``

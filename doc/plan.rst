@@ -1025,6 +1025,177 @@ either way, so that gives back only 7.9 um2 after the tree, and none at
 placement, where the clocks are still ideal. The placed core is 55.81%, with
 the clusters' 0.26 points.
 
+Release 1.5.1
+-------------
+
+Release 1.5 is not signed off. Sign-off's equivalence left the next state of
+29 spare flops undecided at both grades (runs signoff-1.5 and release-1.5),
+and the pending row put the fault on the command. The fault was in our
+configuration. The command compares the final netlist with ``files.synth``
+register by register, and where a back-end step changes the registers,
+``files.synth`` must be the netlist after that step. We named the
+synthesized netlist, which lacks the 72 spare flops that the spare stage
+adds, so the final netlist held 72 registers with no counterpart in the
+reference.
+
+A stage now reads the spare stage's database and writes the netlist as it
+stands there, before global placement: the synthesized cells with their scan
+twins and the 36 clusters, under the names that the layout keeps. Both
+configurations name it as ``files.synth``. The stage writes no database, so
+nothing in the layout moves, and the routed DEF, GDS, netlist and LEF stay
+release 1.5's. ``rtl`` still compares the final netlist with the RTL, and our
+own proof of the routed netlist still runs. The pending row on equivalence
+is removed.
+
+Three more changes come with the release, and none of them moves the
+layout:
+
+- Sign-off's timer holds an unused spare gate's output at 0 in shift mode, so
+  it leaves the hops into and out of the spare flops untimed (run
+  spares-1.5). ``check-scan-hops`` in ``make checks`` stands in for it. It
+  holds every shift hop of the routed database at FF to the hold goal of
+  +5.9 ps and names the spare hops, and its bad input, a bound of 10 ps,
+  must fail on the spare hops.
+- The SDC's one-period bound on spare flop outputs in the functional modes
+  picks each spare flop by its clock gate's enable. A flop whose gate enable
+  is on its cluster's tie net is bounded, and a flop whose gate a change has
+  enabled is timed as an ordinary register. The base keeps all 72 flops
+  under the bound, and one SDC serves release 1.5.1 and the changes built
+  on it.
+- The hand-off spare list gives the wire that each master drives within the
+  transition limit (integration notes, Release 1.5.1), and the rehearsal's
+  record says that its comparison made outside the project cannot be
+  reproduced and stands for nothing.
+
+Release 1.6
+-----------
+
+Release 1.6 adds EARLY_READ_DIS, CTRL[31] (interface, Registers), which turns
+off the early read of the next line in the dirty data unit. It is a
+metal-only change on release 1.5.1's routed database, made from its spare
+cells. With the bit clear the block is release 1.5.1's, cycle for cycle.
+
+Function
+~~~~~~~~
+
+The patched RTL gives the bit the register form of CTRL[2:0]. It loads on a
+CTRL write from the fabric's write data, through the same qualified
+crossing, and the core reset clears it synchronously, because a spare scan
+flop has no reset pin. The dirty data unit's term becomes
+``early_read && !early_read_dis``, and nothing else changes.
+
+The RTL and testbench changes are patches in ``eco/``, which make applies to
+copies in the build. ``rtl/`` and ``tb/`` stay release 1.5.1's, so the base
+rebuilds from the same commit, and ``tb/`` stays equal to the locked
+testbench. One locked case changes. The ahb run writes 0xFFFF_FFF8 to CTRL
+and expects it to read 0 ("CTRL unused bits"), which fails now that bit 31
+is defined, and would leave the early read off for the rest of the run. The
+patch expects bit 31 to read back and clears it before the run goes on.
+Every other locked run must pass unchanged on the patched RTL.
+
+The patched testbench adds directed cases:
+
+- the bit's reset value and read-back, with the unused bits still 0;
+- a streamed line followed by a line from a memory, with the bit set (one
+  idle cycle, the data intact) and clear (no idle cycle);
+- the named pattern of the interface (a streamed pulled line alternating
+  with a write-back line) with the bit set, for its rate;
+- the bit set and cleared mid-line, under a stalled link and with both
+  output entries full.
+
+The bit-set cases fail on release 1.5.1's RTL. The bench fails, not only
+prints, when the dirty rate misses 1,000 with the bit clear or 800 with it
+set, and the bit-set rate is also a figure held by a goal. The mutant draw
+runs on the patched RTL with the patched bench, and a survivor in the new
+code gets a better test.
+
+Layout
+~~~~~~
+
+The change follows the rehearsal's form (run rehearsal-1.5), on release
+1.5.1's routed database:
+
+- one core spare flop at the west end, beside the register block, holds the
+  bit, and its cluster's clock gate is enabled by the CTRL write or the core
+  reset;
+- the read-back goes through the cluster's OAI22;
+- four BUFx2 repeaters carry the bit east;
+- a NAND2 in the dirty data unit takes the place of the inverted early read
+  factor;
+- the write data passes the cluster's second BUFx2 and its XOR before the
+  flop's D, for hold in shift mode.
+
+No cell is added, removed, resized or moved, the fill is untouched, and only
+the nets whose pins change are routed again. Every net is found by query,
+and its driver is checked before use, because a rebuild renames nets. The
+used clock gate also clocks its cluster's second flop, which then loads 0 on
+every CTRL write and reset, so the whole gate group counts as used. Both of
+its flops leave the SDC's one-period bound through the database alone
+(Release 1.5.1 above).
+
+Proofs
+~~~~~~
+
+============================= ============================================
+Proof                         Compares
+============================= ============================================
+sign-off ``equiv``            the final netlist with release 1.5.1's
+                              reference, on which the change's connections
+                              are replayed, so that the layout is shown to
+                              be the intended netlist
+sign-off ``rtl``              the final netlist with the patched RTL
+our own proof                 the routed netlist with the patched RTL, with
+                              registers free
+bit-clear proof               release 1.5.1's RTL with the patched RTL,
+                              synthesized, after both resets and with
+                              ``ahb_hwdata[31]`` held at 0, so that no write
+                              carries bit 31
+gate-level simulation         the patched bench on both netlists, the
+                              replayed reference and the routed one
+============================= ============================================
+
+The ``equiv`` pairing decides the form of the change, so it is tried on the
+change's netlist before the rest is built.
+
+Checks
+~~~~~~
+
+- The spare check reads the change's list of used cells. Every listed cell
+  must be connected as the change says and every other spare cell as the base
+  left it, with the second flop behind the used gate counted as used. The
+  reach per clock is measured again on the free spare flops, and a register
+  left beyond 25 um is listed with its figure as the base's state after the
+  change. A bad input with a used cell missing from the list fails.
+- A committed script compares the base GDS with the release's GDS layer by
+  layer and lists the mask layers that changed, and the hand-off names them.
+  It fails on a GDS with one cell moved.
+
+Sign-off
+~~~~~~~~
+
+There are two configurations of the change, one for each grade. Each
+includes its grade's locked limits and the shared include, from which
+``[files]`` moves into each configuration. Each has ``[frozen]`` with release
+1.5.1's routed database, built by the same make, as its start, keeping
+``base_layers``, ``pins`` and ``outline``, and runs every check. The goals:
+
+======================================= ===================================
+Goal                                    Bound
+======================================= ===================================
+setup at SS, func                       at least +20 ps at 850 MHz and
+                                        +10 ps at 900 MHz
+hold at FF, func and shift              at least +5.9 ps
+hold at SS, func and shift              at least +8.7 ps
+snoop and dirty rates, bit clear        1,000 per 1,000 cycles
+dirty rate, named pattern, bit set      800 per 1,000 cycles
+``cell_area_um2``                       at most 6,365.6 um2, release
+                                        1.5.1's, since nothing is added
+``power_mw``                            at most 83.2 mW at 850 MHz and
+                                        88.0 mW at 900 MHz
+LEF                                     byte-equal to the released abstract
+die area                                unchanged
+======================================= ===================================
+
 Verification
 ------------
 

@@ -351,3 +351,13 @@ figures of the last recorded sign-off run.
      - 0
      - 39,865 cells
      - 27,349
+   * - `signoff-1.5.1 <signoff-1.5.1.rst>`_
+     - 76aefeb
+     - sign-off of release 1.5.1 (release 1.5's layout, equivalence against the netlist after the spare stage) at 850 MHz and at 900 MHz
+     - +96.7 (850 MHz), +31.7 (900 MHz); SIGNOFF PASS under both
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 39,865 cells
+     - 27,349

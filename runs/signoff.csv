@@ -25,7 +25,7 @@ otoro_srg,max_delays_ns,1.176
 otoro_srg,period_ns,1.176
 otoro_srg,power_mw,83.1395
 otoro_srg,setup_slack_ns,0.096672
-otoro_srg,synth_cells,29108
+otoro_srg,synth_cells,29648
 otoro_srg,timed_endpoints,44052
 otoro_srg,wire_length_um,373406
 otoro_srg_900,bench_d2h_stall_release_gaps,0
@@ -54,7 +54,7 @@ otoro_srg_900,max_delays_ns,1.111
 otoro_srg_900,period_ns,1.111
 otoro_srg_900,power_mw,86.0819
 otoro_srg_900,setup_slack_ns,0.031672
-otoro_srg_900,synth_cells,29108
+otoro_srg_900,synth_cells,29648
 otoro_srg_900,timed_endpoints,44052
 otoro_srg_900,wire_length_um,373406
 otoro_srg_eco,bench_dirty_rate_permille,1000

@@ -20,19 +20,19 @@ freeze). The review of the plan is in
 that places the block are in [doc/integration.rst](doc/integration.rst), and
 every run that decided something is in [runs/](runs/runs.rst).
 
-**Status: release 1.5, not signed off. Run signoff-1.5 gives SIGNOFF OPEN
-at 850 MHz and at 900 MHz: every check passes but sign-off's equivalence,
-which cannot decide 29 of the 72 constant spare flops and stands listed as a
-fault of the command (`tool:` in `tb/pending`); the project's own proof of
-the routed netlist stands in and passes. The release runs (release-1.5),
-whose bar takes no pending row, fail on that check alone.** Release 1.5 is release 1.4's RTL,
-outline, pins, grid and LEF, and its constraints with one bound added for
-the spare flops' scan outputs, with 36 spare clusters in the base layers, so that a later change to the function can be made in the metal and
-via layers alone (plan, Spare cells). The flow now times output budgets as
-sign-off does (run outputs-1.5), and a scripted metal-only change rehearses
-the plan's sizing case on a copy of the routed database (run
-rehearsal-1.5). Release 1.4 (runs signoff-1.4 and release-1.4) is the last
-release with SIGNOFF PASS. The four flow tools and their notes are in
+**Status: release 1.5.1, signed off. Run signoff-1.5.1 gives SIGNOFF PASS
+at 850 MHz and at 900 MHz, with the lock compared and every goal met.** Release
+1.5.1 is release 1.5's layout, byte for byte in its DEF, netlist and LEF,
+with a reference for sign-off's equivalence that holds the spare clusters:
+the netlist written right after the spare stage, which decides all 72 spare
+flops where the synthesized netlist left 29 undecided (run signoff-1.5.1).
+Release 1.5 is release 1.4's RTL, outline, pins, grid and LEF, and its
+constraints with one bound added for the spare flops' scan outputs, with 36
+spare clusters in the base layers, so that a later change to the function
+can be made in the metal and via layers alone (plan, Spare cells). The flow
+times output budgets as sign-off does (run outputs-1.5), and a scripted
+metal-only change rehearses the plan's sizing case on a copy of the routed
+database (run rehearsal-1.5). The four flow tools and their notes are in
 [tools/](tools/README.rst).
 
 ## Releases
@@ -51,6 +51,7 @@ commands name the commit, because a new clone may not carry the release tags.
 | 1.3 | c1ae36b (`release-1.3`), flow, checks and RTL of 8ead7e6 | `git checkout 8ead7e6 && make signoff` | area-1.3, signoff-1.3, release-1.3 | `build/handoff/` |
 | 1.4 | 0c90c34 (`release-1.4`), flow, checks and RTL of 7029da6 | `git checkout 7029da6 && make signoff` (both grades) | trial-900, closure-900, signoff-1.4, release-1.4 | `build/handoff/` |
 | 1.5 | 2b95f6d (`release-1.5`), flow, checks and RTL of 1368bf0 | `git checkout 1368bf0 && make signoff` (both grades) | outputs-1.5, spares-1.5, signoff-1.5, rehearsal-1.5, release-1.5 | `build/handoff/` |
+| 1.5.1 | the release commit (`release-1.5.1`), flow, checks and RTL of e6f61a7 | `git checkout e6f61a7 && make signoff` (both grades) | signoff-1.5.1, release-1.5.1 | `build/handoff/` |
 
 Release 1.1's LEF, which is byte-equal to release 1.0's, is kept as the
 block's released abstract in `handoff/otoro_srg.lef` (integration notes,
@@ -59,20 +60,16 @@ release 1.2's built LEF equal to it.
 
 Open and known:
 
-- sign-off's equivalence leaves the next state of 29 of the 72 spare flops
-  undecided, at both grades. Each holds a constant behind a gate whose
-  enable is tied low and feeds only the next scan input, which the compared
-  mode leaves unread. The row in `tb/pending` starts with `tool:`, and the
-  project's own proof of the routed netlist (`make equivalence`), which
-  passes with the spare cells in, stands in (run signoff-1.5);
-- sign-off's timer holds each spare gate's output at 0 in shift mode too,
-  where `scan_en` is free, so it does not time the shift hops into and out
-  of the spare flops. The layout's timer does, and `make scan-hops` gives
-  them +9.4 and +8.7 ps of hold at FF on the routed database (run
-  spares-1.5);
+- sign-off's timer holds each unused spare gate's output at 0 in shift mode
+  too, where `scan_en` is free, so sign-off does not time the shift hops into
+  and out of the spare flops. `check-scan-hops` in `make checks` stands in:
+  it holds every shift hop at FF to the hold goal of +5.9 ps and gives the
+  spare hops +9.4 ps (into) and +8.7 ps (out of) on the layout's extraction,
+  +8.9 and +8.3 ps on sign-off's parasitics (run signoff-1.5.1);
 - the plan's spare NAND2xp5 and XOR2xp5 reach 117.2 and 143.8 ps at SS into
   25 um and the heaviest spare input, over the 100 ps limit; they carry 18.6
-  and 12.7 um within it, and the spare check lists both in `tb/pending`
+  and 12.7 um within it, which the hand-off spare list gives for every
+  master (`drives_um`), and the spare check lists both in `tb/pending`
   (plan, Spare cells);
 - the floorplan check fails: the detailed placement fills the frozen core
   to 55.81% (release 1.4: 55.57%), over its bound of 3 points above the 52%
@@ -109,17 +106,22 @@ Open and known:
 - the sign-off's DRC deck runs on 61 of the die's 304 windows;
 - SRAM figures rest on typical-only views and are estimates.
 
-Not run for release 1.5: the rebuild of releases 1.0 to 1.4 from their
-commits, and the rehearsal's functional proof, which waits for release 1.6.
+Not run for release 1.5.1: the rebuild of releases 1.0 to 1.5 from their
+commits, a rebuild of release 1.5.1 from an empty build folder at its own
+commit (run signoff-1.5.1 says which stages were redone), and the
+rehearsal's functional proof, which waits for release 1.6. The rehearsal's
+record no longer counts the comparison it made outside the project.
 
 ## Targets and results
 
-Release 1.5's figures are from run signoff-1.5 on commit 1368bf0, one
-routed database signed off under the 850 MHz and the 900 MHz configuration
-(area by class from `make area-table` on the same build), beside release
-1.4's (run signoff-1.4 on 7029da6) where they moved.
+Release 1.5.1's figures are from run signoff-1.5.1 on commit e6f61a7, one
+routed database signed off under the 850 MHz and the 900 MHz configuration.
+Its layout is release 1.5's byte for byte, and every figure but the
+equivalence verdict equals run signoff-1.5's (area by class from `make
+area-table` on release 1.5's build), beside release 1.4's (run signoff-1.4
+on 7029da6) where they moved.
 
-| Target | Specification | Release 1.5, 850 MHz | Release 1.5, 900 MHz | Release 1.4, 850 / 900 MHz |
+| Target | Specification | Release 1.5.1, 850 MHz | Release 1.5.1, 900 MHz | Release 1.4, 850 / 900 MHz |
 |---|---|---|---|---|
 | Setup, SS 0.63 V 100 C, aging and OCV | met at each grade; release goal +20 ps at 850 MHz, +10 ps at 900 MHz | +96.7 ps (func); outputs +149.2 ps; shift +4,669 ps | +31.7 ps (func); outputs +84.2 ps; shift +4,669 ps | +91.4 / +26.4 ps; shift +4,542 ps |
 | Hold, SS and FF, no aging, func and shift | met; release goal +5.9 ps at FF, +8.7 ps at SS | +7.6 ps at FF, +13.5 ps at SS | +7.6 ps at FF, +13.5 ps at SS | +7.8 ps at FF, +14.8 ps at SS |
@@ -148,8 +150,8 @@ routed database signed off under the 850 MHz and the 900 MHz configuration
 | Mutants and coverage | at least release 1.4's | 27 of 30 and 19 of 20; 100% lines, 99.4% branches | same | same |
 | DRC, LVS, routing | no error beyond a stock block's | pass; 0 router violations | pass; 0 router violations | same |
 | Abstract | release 1.1's LEF | byte-equal (sign-off check rebuilt) | same | same |
-| Equivalence | RTL to routed netlist | sign-off: 29 spare flops undecided (`tool:` row); project's proof: equal | same | sign-off: pass |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (signoff-1.5, 28 checks; equivalence open, `tool:`); release-1.5 fails on equivalence alone, 29 checks passed | SIGNOFF OPEN (signoff-1.5); release-1.5 as at 850 MHz | SIGNOFF PASS |
+| Equivalence | RTL to routed netlist | sign-off's `equiv` against the netlist after the spare stage: 8,153 of 8,153 registers (release 1.5: 29 spare flops undecided); `rtl` passes; project's proof: equal | same | sign-off: pass |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (signoff-1.5.1, 29 checks) | SIGNOFF PASS (signoff-1.5.1, 29 checks) | SIGNOFF PASS |
 
 The hold buffers by class on the final database (`make check-hold-classes`):
 
@@ -192,7 +194,9 @@ Python 3 and the ASAP7 platform under `$FLOW_HOME`. All tool commands live in
 | `make area-table` | cell area and count by class and unit at synthesis, placed and routed, with each one's worst setup slack at SS on sign-off's parasitics (`AREA_BUILD`, `AREA_OUT`); `make path-report PATH_FROM=... PATH_TO=...` gives the worst path between two points on the same parasitics |
 | `make tree-report` | on the database after the clock tree and hold repair: the port path check, the hold buffers by class, the worst functional paths and each group's clock arrival (`make check-port-paths-bad` shows the port path check failing; `TREE_SPEF_DIR` reads sign-off's parasitics of a routed database) |
 | `make model` | the three Murphi protocol models (outside CI, needs rumur); `make model-races` checks that the write-back model finds the stale row with release 1.0's hold, a hold from the skid register alone and one without the pin term |
-| `make check-spares` | the spare check on the routed DEF (`check-spares-placed` on the placed DEF, `check-spares-bad` on its three bad inputs); `make spare-list` writes `build/handoff/spare_cells.txt` |
+| `make check-spares` | the spare check on the routed DEF (`check-spares-placed` on the placed DEF, `check-spares-bad` on its three bad inputs); `make spare-list` writes `build/handoff/spare_cells.txt`, with the wire each master drives within 100 ps at SS |
+| `make check-scan-hops` | every shift hop of the routed database held to +5.9 ps of hold at FF, with the spare hops named (`check-scan-hops-bad` at 10 ps; `scan-hops-spef HOPS_SPEF=...` on another extraction) |
+| `make gds-layers` | the mask layers in which `GDS_CHANGED` differs from `GDS_BASE`, failing on a base layer or a moved cell (`gds-layers-bad`) |
 | `make output-report` | each output group's worst setup slack at SS on sign-off's parasitics, with the budgets read as sign-off reads them and as the router did (`AREA_SIGNOFF_DIR`, `AREA_OUT`) |
 | `make rehearsal` | the metal-only rehearsal of the sizing case on a copy of the routed database; `make rehearsal-signoff` judges it at both grades |
 | `make signoff` | everything, the project's own checks, then the whole sign-off at 850 MHz and at 900 MHz |
