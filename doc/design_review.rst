@@ -732,8 +732,8 @@ marked "to be written" does not exist yet.
      - low
      - The SDC picks the spare flops whose clock gate enable is still on its
        cluster's tie net, so each database decides for itself.
-     - ``constrained`` in both releases' sign-off (runs signoff-1.5.1 and
-       release-1.6, to be run)
+     - ``constrained`` in both releases' sign-off (run signoff-1.5.1 passes;
+       release 1.6's runs to be run)
    * - RV-5
      - Sign-off's equivalence left 29 spare flops undecided at both grades
        (runs signoff-1.5 and release-1.5), and the pending row put the fault
@@ -743,8 +743,8 @@ marked "to be written" does not exist yet.
      - A stage writes the netlist right after the spare stage, with the
        clusters and the layout's names, and both configurations take it as
        the reference. Nothing in the layout moves.
-     - the spared-netlist stage and ``equiv`` in run signoff-1.5.1 (to be
-       run)
+     - the spared-netlist stage and ``equiv`` in run signoff-1.5.1 (8,153 of
+       8,153 registers at both grades)
    * - RV-6
      - The rehearsal's record said that its netlist had been compared with the
        RTL outside the project, with no committed script, make target or
