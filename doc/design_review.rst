@@ -689,8 +689,9 @@ marked "to be written" does not exist yet.
        streamed pulled line alternating with a write-back line, at 800 with
        the bit set and 1,000 with it clear. That transition is tested with
        the bit set and clear, and the bench fails on a missed rate.
-     - the patched testbench's directed cases (to be written), the goal
-       ``bench_dirty_rate_bit_set_permille`` (release-1.6 runs, to be run)
+     - the patched testbench's directed cases (run bench-1.6), the goal
+       ``bench_dirty_rate_bit_set_permille`` (release 1.6's sign-off, to be
+       run)
    * - DR-42
      - The ahb run writes 0xFFFF_FFF8 to CTRL and expects it to read 0 ("CTRL
        unused bits"). With bit 31 defined it reads 0x8000_0000, and the run
@@ -704,8 +705,8 @@ marked "to be written" does not exist yet.
        patched RTL against release 1.5.1's, with no CTRL write carrying bit
        31, shows the bit-clear block unchanged. The register map says that
        CTRL[30:3] must be written 0.
-     - the patched bench (to be written), the bit-clear proof's run record
-       (to be run)
+     - the patched bench (run bench-1.6), the bit-clear proof (run
+       change-1.6: three attempts undecided, open)
    * - DR-43
      - The used clock gate also clocks its cluster's second flop, which then
        loads 0 on every CTRL write and reset. A reference built less the used
@@ -720,9 +721,9 @@ marked "to be written" does not exist yet.
        reference, and ``rtl`` and our own proof compare with the patched RTL.
        The spare check marks the second flop used, measures the reach after
        the change on the free flops, and lists each register that it misses.
-     - sign-off's ``equiv`` on the change with the replayed reference
-       (release-1.6 runs, to be run), the spare check with the used list and
-       its bad input, a used cell missing from the list
+     - sign-off's ``equiv`` on the change with the replayed reference (run
+       change-1.6, on the rehearsal's netlist first), the spare check with
+       the used list and its bad inputs
    * - DR-44
      - The SDC is shared by the release 1.5.1 and 1.6 configurations, which
        one make runs. A list of used flops read from the build would take the

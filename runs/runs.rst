@@ -361,3 +361,23 @@ figures of the last recorded sign-off run.
      - 0
      - 39,865 cells
      - 27,349
+   * - `bench-1.6 <bench-1.6.rst>`_
+     - 9d916d0
+     - the patched RTL and bench of CTRL[31]: twelve runs, directed cases failing on release 1.5.1's RTL, mutants and coverage
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - RTL
+     - not run
+   * - `change-1.6 <change-1.6.rst>`_
+     - b5b489e
+     - the change from 15 spare cells on release 1.5.1's routed database, its proofs, checks and a sign-off attempt stopped by memory before a verdict
+     - +95.0 (850 MHz, timer report)
+     - 0
+     - +7.6
+     - 0
+     - 0 (router)
+     - 39,865 cells, none added or moved
+     - 27,349

@@ -10,7 +10,7 @@ block is one flat level, `otoro_srg`, built in ASAP7 for a ten-year grade with
 the core clock at 850 MHz, or at 900 MHz in the faster grade, and a 400 MHz
 AHB-Lite control port.
 
-![otoro_srg after routing, release 1.5: the cells without their wiring, the 36 spare clusters highlighted, the tag macro pairs and the two data macros along the south edge](doc/layout.png)
+![otoro_srg, release 1.6's metal-only change on release 1.5.1: the cells without their wiring, the 15 spare cells it uses highlighted, and its new nets from the register block at the west end along the lower band to the dirty data unit; the tag macro pairs and the two data macros lie along the south edge](doc/layout.png)
 
 The specification is [doc/interface.rst](doc/interface.rst) (ports,
 registers, response table and ordering rules) and
@@ -26,6 +26,13 @@ at 850 MHz and at 900 MHz, with the lock compared and every goal met.** Release
 with a reference for sign-off's equivalence that holds the spare clusters:
 the netlist written right after the spare stage, which decides all 72 spare
 flops where the synthesized netlist left 29 undecided (run signoff-1.5.1).
+Release 1.6, the first metal-only change, is built but not signed off:
+CTRL[31] (EARLY_READ_DIS) turns the early read of the next line off, and is
+made from 15 spare cells on release 1.5.1's routed database with no cell
+added or moved (run change-1.6). Its RTL and testbench are patches in
+`eco/`, and its two sign-off configurations were stopped by the machine's
+memory before a verdict, after 22 checks passed at 850 MHz and 11 at
+900 MHz; its release runs have not run.
 Release 1.5 is release 1.4's RTL, outline, pins, grid and LEF, and its
 constraints with one bound added for the spare flops' scan outputs, with 36
 spare clusters in the base layers, so that a later change to the function
@@ -51,7 +58,8 @@ commands name the commit, because a new clone may not carry the release tags.
 | 1.3 | c1ae36b (`release-1.3`), flow, checks and RTL of 8ead7e6 | `git checkout 8ead7e6 && make signoff` | area-1.3, signoff-1.3, release-1.3 | `build/handoff/` |
 | 1.4 | 0c90c34 (`release-1.4`), flow, checks and RTL of 7029da6 | `git checkout 7029da6 && make signoff` (both grades) | trial-900, closure-900, signoff-1.4, release-1.4 | `build/handoff/` |
 | 1.5 | 2b95f6d (`release-1.5`), flow, checks and RTL of 1368bf0 | `git checkout 1368bf0 && make signoff` (both grades) | outputs-1.5, spares-1.5, signoff-1.5, rehearsal-1.5, release-1.5 | `build/handoff/` |
-| 1.5.1 | the release commit (`release-1.5.1`), flow, checks and RTL of e6f61a7 | `git checkout e6f61a7 && make signoff` (both grades) | signoff-1.5.1, release-1.5.1 | `build/handoff/` |
+| 1.5.1 | 56dc285 (`release-1.5.1`), flow, checks and RTL of e6f61a7 | `git checkout e6f61a7 && make signoff` (both grades) | signoff-1.5.1, release-1.5.1 | `build/handoff/` |
+| 1.6 | not released; on release 1.5.1 | `make signoff` on this commit: release 1.5.1, the change, then sign-off of the change at both grades (`make signoff-base` signs off release 1.5.1) | bench-1.6, change-1.6 | `build/eco/handoff/` |
 
 Release 1.1's LEF, which is byte-equal to release 1.0's, is kept as the
 block's released abstract in `handoff/otoro_srg.lef` (integration notes,
@@ -60,6 +68,17 @@ release 1.2's built LEF equal to it.
 
 Open and known:
 
+- release 1.6 has no sign-off verdict: both runs of its configurations
+  were stopped by the machine's memory beside release 1.5.1's release runs
+  (run change-1.6), and its release runs have not run;
+- the project's own proofs of release 1.6's patched RTL are undecided: the
+  routed netlist against the patched RTL ran out of its search budget, and
+  three forms of the bit-clear proof ended or were stopped without an
+  answer (run change-1.6). Sign-off's `equiv` and `rtl` pass on the change;
+- after the change, 13 registers at the west end of the lower band lie
+  beyond 25 um of a free core spare flop, the furthest at 30.89 um, because
+  the change uses both flops of cluster 0 (`spare-reach-free-core_clk` in
+  `tb/pending`);
 - sign-off's timer holds each unused spare gate's output at 0 in shift mode
   too, where `scan_en` is free, so sign-off does not time the shift hops into
   and out of the spare flops. `check-scan-hops` in `make checks` stands in:
@@ -153,6 +172,22 @@ on 7029da6) where they moved.
 | Equivalence | RTL to routed netlist | sign-off's `equiv` against the netlist after the spare stage: 8,153 of 8,153 registers (release 1.5: 29 spare flops undecided); `rtl` passes; project's proof: equal | same | sign-off: pass |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (signoff-1.5.1, 29 checks) | SIGNOFF PASS (signoff-1.5.1, 29 checks) | SIGNOFF PASS |
 
+Release 1.6's change beside release 1.5.1, from the stopped first sign-off
+attempt on a clean checkout of b5b489e (run change-1.6). No verdict was
+given, and the 900 MHz run stopped before timing:
+
+| Target | Specification | Release 1.6, 850 MHz | Release 1.6, 900 MHz | Release 1.5.1, 850 / 900 MHz |
+|---|---|---|---|---|
+| Setup, SS, func | goal +20 ps at 850 MHz, +10 ps at 900 MHz | +95.0 ps (timer report; goals not judged) | not reached | +96.7 / +31.7 ps |
+| Hold, FF and SS, func and shift | goal +5.9 ps at FF, +8.7 ps at SS | +7.6 ps at FF, +11.7 ps at SS (timer report) | not reached | +7.6 / +13.5 ps |
+| Frozen base layers, pins, outline | metal and vias alone | pass: 0 cells added, removed, resized or moved | pass | (start) |
+| Equivalence | against release 1.5.1's reference with the change replayed; RTL check against the patched RTL | `equiv` pass, `rtl` pass (28 free spare flops on random runs) | `equiv` pass | pass |
+| Spare cells | used and left | 15 used in clusters 0, 2, 4, 6, 8 (the gate group of cluster 0 whole); 525 of 540 free; reach on free flops 30.89 um on `core_clk` (listed), 9.8 um on `fab_clk` | same | 540 free |
+| New wires | within 100 ps at SS | longest 67.1 um (repeater hop); worst new transition 78.9 ps in the flow's extraction | same | none |
+| Mask layers changed | metal and vias | M2 to M7, V1 to V6 | same | none |
+| Bench | dirty rate 1,000 with the bit clear, 800 with it set in the named pattern | 1,000 and 800 (run bench-1.6) | same | 1,000 |
+| Sign-off | SIGNOFF PASS | no verdict: stopped after 22 checks passed | no verdict: stopped after 11 checks passed | SIGNOFF PASS |
+
 The hold buffers by class on the final database (`make check-hold-classes`):
 
 | Class | Release 1.0 | Release 1.2 | Release 1.3 | Trial at 900 MHz (trial-900) | Release 1.4 | Release 1.5 |
@@ -188,7 +223,7 @@ Python 3 and the ASAP7 platform under `$FLOW_HOME`. All tool commands live in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design and testbench checks under both grades, mutant and coverage checks, the flow through detailed placement with its gates, equivalence of the placed netlist, early sign-off under both grades, floorplan, scan, reset, SLVT, utilization and spare checks |
+| `make ci` | the test command: lock, design and testbench checks under both grades (the patched RTL and bench of release 1.6, and release 1.5.1's lock and design), mutant and coverage checks on the patched design, the flow through detailed placement with its gates, equivalence of the placed netlist, early sign-off under both grades, floorplan, scan, reset, SLVT, utilization and spare checks |
 | `make` | synthesis, layout to GDS, the equivalence proof of the routed netlist and the hand-off views (routed database and DEF, GDS, LEF, Liberty for SS, TT and FF with their SDC, standalone SDC of each grade for func and shift, netlist, SPEF, scan chains, clock layer report) in `build/handoff/`, listed in the integration notes |
 | `make bench` | the twelve testbench runs with the directed cases that ride on them, two-state; `make bench-four-state` runs them from an unknown start |
 | `make area-table` | cell area and count by class and unit at synthesis, placed and routed, with each one's worst setup slack at SS on sign-off's parasitics (`AREA_BUILD`, `AREA_OUT`); `make path-report PATH_FROM=... PATH_TO=...` gives the worst path between two points on the same parasitics |
@@ -198,7 +233,7 @@ Python 3 and the ASAP7 platform under `$FLOW_HOME`. All tool commands live in
 | `make check-scan-hops` | every shift hop of the routed database held to +5.9 ps of hold at FF, with the spare hops named (`check-scan-hops-bad` at 10 ps; `scan-hops-spef HOPS_SPEF=...` on another extraction) |
 | `make gds-layers` | the mask layers in which `GDS_CHANGED` differs from `GDS_BASE`, failing on a base layer or a moved cell (`gds-layers-bad`) |
 | `make output-report` | each output group's worst setup slack at SS on sign-off's parasitics, with the budgets read as sign-off reads them and as the router did (`AREA_SIGNOFF_DIR`, `AREA_OUT`) |
-| `make rehearsal` | the metal-only rehearsal of the sizing case on a copy of the routed database; `make rehearsal-signoff` judges it at both grades |
-| `make signoff` | everything, the project's own checks, then the whole sign-off at 850 MHz and at 900 MHz |
+| `make change-all` | release 1.6's change on a copy of the routed database, its reference for equivalence, GDS, hand-off views in `build/eco/handoff/`, picture, spare list with the used cells and changed mask layers; `make checks-change` runs the project's checks on it; `make eco-bench` runs the patched bench; `make equivalence-change` and `make bit-clear-proof` are the project's proofs of the patched RTL (both undecided so far) |
+| `make signoff` | everything, the project's own checks on release 1.5.1 and on the change, then the whole sign-off of release 1.6 at 850 MHz and at 900 MHz; `make signoff-base` signs off release 1.5.1 |
 
 The test command is `make ci`.
