@@ -381,3 +381,13 @@ figures of the last recorded sign-off run.
      - 0 (router)
      - 39,865 cells, none added or moved
      - 27,349
+   * - `release-1.5.1 <release-1.5.1.rst>`_
+     - 56dc285
+     - release runs of release 1.5.1 at 850 MHz and at 900 MHz (SIGNOFF PASS under both, 30 checks, record 31 of 31)
+     - +96.7 (850 MHz), +31.7 (900 MHz)
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 39,865 cells
+     - 27,349

@@ -4,18 +4,23 @@ signoff-1.5.1: sign-off of release 1.5.1 at 850 MHz and 900 MHz
 Release 1.5.1 is release 1.5's layout with a reference for sign-off's
 equivalence that holds the spare cells. A clean checkout of commit 6f6f432,
 with ``build/`` linked to an empty folder, was built with ``make signoff
-SIGNOFF_FLAGS=--record``. That first run stopped at sign-off: ``make all``
-did not build the new reference netlist, so ``size`` and ``equiv`` found no
-``files.synth``. The layout target now builds it, and the GDS is written
-without time stamps (commits 65187e5 and 76aefeb). The same checkout, moved to
-76aefeb, ran ``make signoff SIGNOFF_FLAGS=--record`` again on the same build;
-the stages are redone by content, so only the reference netlist, the GDS and
-what reads them were made again. (That checkout held one more change than
-76aefeb: the rehearsal's make include, its two configurations and its script,
-which the build does not read, were taken out; 76aefeb keeps them.) The
-900 MHz run, ``signoff run
-signoff/otoro_srg_900.toml --record``, ran beside it with an output folder of
-its own. Both ran at four threads beside other work on the machine.
+SIGNOFF_FLAGS=--record``, and took three attempts to a verdict on that one
+build, whose stages are redone by content:
+
+1. At 6f6f432 sign-off stopped at once on ``size`` and ``equiv``: ``make
+   all`` did not build the new reference netlist. The layout target now
+   builds it, and the GDS is written without date stamps (65187e5, 76aefeb);
+   only the reference netlist and the GDS were made again.
+2. At the same flow (a checkout that lacked the rehearsal's make include,
+   configurations and script, which the build does not read; 76aefeb keeps
+   them), clocks, sdc, constrained and exceptions failed on one cause: the
+   timing audit had not finished after its 60-minute time-out, with the
+   machine at a load of about 40. Every other check passed.
+3. At e6f61a7, which gives both configurations ``patience = 6``, ``make
+   signoff SIGNOFF_FLAGS=--record`` ran the checks and the 850 MHz run, and
+   ``signoff run signoff/otoro_srg_900.toml --record`` ran beside it with an
+   output folder of its own (the make target's own 900 MHz run was stopped
+   as it started). These are the figures below.
 
 What the equivalence check said before
 --------------------------------------
@@ -94,7 +99,7 @@ Under both configurations, with the lock compared::
 Every figure of runs/signoff.csv but one equals run signoff-1.5's: the
 reference's cell count ``synth_cells`` is 29,648 where the synthesized
 netlist had 29,108, since it now holds the scan twins and the 540 spare
-cells. The 850 MHz run took 71 minutes and the 900 MHz run 72, side by side
+cells. Each run took about 70 minutes, side by side
 with the first runs of release 1.6 on the same machine; the timing audit,
 which had timed out at 60 minutes in the first attempt, took about 55.
 
@@ -152,8 +157,10 @@ with this release:
 What was not run
 ----------------
 
-- A rebuild of release 1.5.1 from an empty folder at 76aefeb: the build
-  started empty at 6f6f432, whose flow differs only in the GDS writer and
-  the make target named above.
+- A sign-off from an empty folder at e6f61a7: the build started empty at
+  6f6f432, whose flow differs only in the GDS writer and the make target
+  named above. A clean checkout of b5b489e, whose base flow is the same,
+  later rebuilt the same routed DEF and GDS hashes from an empty folder
+  (run change-1.6).
 - The rehearsal's record was corrected: the comparison it made outside the
   project cannot be reproduced and stands for nothing.

@@ -21,7 +21,8 @@ that places the block are in [doc/integration.rst](doc/integration.rst), and
 every run that decided something is in [runs/](runs/runs.rst).
 
 **Status: release 1.5.1, signed off. Run signoff-1.5.1 gives SIGNOFF PASS
-at 850 MHz and at 900 MHz, with the lock compared and every goal met.** Release
+at 850 MHz and at 900 MHz, with the lock compared and every goal met, and
+the release runs (release-1.5.1) pass the release bars under both.** Release
 1.5.1 is release 1.5's layout, byte for byte in its DEF, netlist and LEF,
 with a reference for sign-off's equivalence that holds the spare clusters:
 the netlist written right after the spare stage, which decides all 72 spare
@@ -126,9 +127,10 @@ Open and known:
 - SRAM figures rest on typical-only views and are estimates.
 
 Not run for release 1.5.1: the rebuild of releases 1.0 to 1.5 from their
-commits, a rebuild of release 1.5.1 from an empty build folder at its own
-commit (run signoff-1.5.1 says which stages were redone), and the
-rehearsal's functional proof, which waits for release 1.6. The rehearsal's
+commits, and its own sign-off from an empty build folder at e6f61a7 (run
+signoff-1.5.1 says which stages were redone; a clean checkout of b5b489e,
+whose base flow is the same, rebuilt the same routed DEF and GDS from an
+empty folder, run change-1.6). The rehearsal's
 record no longer counts the comparison it made outside the project.
 
 ## Targets and results
@@ -170,7 +172,7 @@ on 7029da6) where they moved.
 | DRC, LVS, routing | no error beyond a stock block's | pass; 0 router violations | pass; 0 router violations | same |
 | Abstract | release 1.1's LEF | byte-equal (sign-off check rebuilt) | same | same |
 | Equivalence | RTL to routed netlist | sign-off's `equiv` against the netlist after the spare stage: 8,153 of 8,153 registers (release 1.5: 29 spare flops undecided); `rtl` passes; project's proof: equal | same | sign-off: pass |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (signoff-1.5.1, 29 checks) | SIGNOFF PASS (signoff-1.5.1, 29 checks) | SIGNOFF PASS |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (signoff-1.5.1, 29 checks); release-1.5.1 passes, 30 checks | SIGNOFF PASS (signoff-1.5.1); release-1.5.1 passes | SIGNOFF PASS |
 
 Release 1.6's change beside release 1.5.1, from the stopped first sign-off
 attempt on a clean checkout of b5b489e (run change-1.6). No verdict was
