@@ -56,10 +56,12 @@ max = 800
 figure = "bench_pattern_rate_bit_clear_permille"
 min = 1000
 
-# Nothing is added: release 1.5.1's routed cell area
+# Nothing is added: release 1.5.1's routed cell area, 6365.61342 um2 in run
+# signoff-1.5.1's report, less than the smallest cell's area above it. (6365.6, the
+# figure as the README rounds it, failed the change's first full runs at 6365.61342.)
 [[goal]]
 figure = "cell_area_um2"
-max = 6365.6
+max = 6365.614
 
 [[goal]]
 figure = "power_mw"
