@@ -1,6 +1,7 @@
-# $(call held_equivalence,RTL_FILES,NETLIST,STAGES,FOLDER,HELD) proves NETLIST equal
-# to RTL_FILES in functional mode as the equivalence macro does, with the HELD inputs
-# (a map body such as 'ahb_hwdata[31]': 0) held beside scan_en. Registers are paired
+# $(call held_equivalence,RTL_FILES,NETLIST,STAGES,FOLDER,HELD,KEYS) proves NETLIST
+# equal to RTL_FILES in functional mode as the equivalence macro does, with the HELD
+# inputs (a map body such as 'ahb_hwdata[31]': 0) held beside scan_en, and the job
+# lines KEYS added (words 'key:~value'). Registers are paired
 # freely, both resets are held for eight cycles first, and the RTL then takes whatever
 # state serves, so a register that only the RTL has is judged by what it shows at the
 # outputs. The status goes to FOLDER/status.
@@ -26,6 +27,7 @@ if [ -d $(3) ]; then cp -r $(3) $(4)/in/stages; fi
   echo "clock: ['core_clk', 'fab_clk']"; \
   echo "constants: {scan_en: 0$(if $(5),$(comma) $(5))}"; \
   echo "control_rule: off"; \
+  $(foreach key,$(6),echo "$(subst ~, ,$(key))";) \
   if [ -d $(4)/in/stages ]; then echo "hints: ['in/stages']"; fi; \
   echo "budget_wall_s: $(EQ_BUDGET_S)"; \
   echo "threads: $(THREADS)"; \
@@ -33,3 +35,9 @@ if [ -d $(3) ]; then cp -r $(3) $(4)/in/stages; fi
   echo "log_file: checker.log"; } > $(4)/job.yaml
 cd $(4) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; echo $$status > status; tail -3 run.log; exit $$status
 endef
+
+# The change's proof: its one new register lies in a spare flop behind a spare
+# clock gate, so that gate may stand for an enable, and a pass says so. (A register
+# that holds the complement may be allowed only with registers paired, which the
+# spare flops rule out.)
+CHANGE_EQ_KEYS := clock_gates:~as_enables
