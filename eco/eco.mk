@@ -171,8 +171,9 @@ $(ECO_SYNTH_DIR)/synth.done: $(call stamp,eco-synth,$(ECO_PATCHES) tools/synth.t
 
 # Without the resets named, the checker found no relation between the registers.
 # The routed netlist comes from release 1.5.1's synthesis, whose stages guide it.
+# The clock gate of the spare flop that holds CTRL[31] may stand for an enable.
 $(ECO_DIR)/eq.done: $(call stamp,eco-eq,$(EQ_INPUTS) $(ECO_PATCHES) tools/proofs.mk) $(CHANGE_NETLIST) $(ECO_DIR)/sources.done
-	$(call held_equivalence,$(ECO_RTL),$(abspath $(CHANGE_NETLIST)),$(abspath $(SYNTH_DIR)/run/stages),$(ECO_EQ_DIR)/final,)
+	$(call held_equivalence,$(ECO_RTL),$(abspath $(CHANGE_NETLIST)),$(abspath $(SYNTH_DIR)/run/stages),$(ECO_EQ_DIR)/final,,$(CHANGE_EQ_KEYS))
 	touch $@
 
 equivalence-change: $(ECO_DIR)/eq.done
