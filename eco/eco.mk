@@ -194,10 +194,43 @@ bit-clear-proof-bad: $(ECO_SYNTH_DIR)/synth.done
 bit-free-proof:
 	$(call held_equivalence,$(RTL),$(abspath $(ECO_SYNTH_DIR)/$(TOP).v),$(abspath $(ECO_SYNTH_DIR)/stages),$(ECO_EQ_DIR)/bit_free,)
 
+# BIT-CLEAR PROOF WITH THE OPEN TOOLS
+# The equivalence checker left the bit-clear proof undecided in four forms, so Yosys
+# and SBY stand in (scripts/bit_clear_proof.py): 'equal' proves release 1.5.1's RTL
+# equal to the patched RTL with CTRL[31] at 0, register by register, and 'hold' proves
+# that CTRL[31] stays 0 after both resets when no write carries bit 31. The bad forms
+# must fail: the register left in place, and bit 31 free.
+BIT_CLEAR_DIR = $(ECO_DIR)/bit_clear
+BIT_CLEAR_CELLS := $(wildcard tb/cells/*.sv)
+BIT_CLEAR_MACROS := tb/macros/fakeram7_256x34.sv tb/macros/fakeram7_64x256.sv
+BIT_CLEAR_RTL = $(filter rtl/%,$(RTL))
+BIT_CLEAR_PROOF = python3 scripts/bit_clear_proof.py
+
+.PHONY: bit-clear-equal bit-clear-equal-bad bit-clear-hold bit-clear-hold-bad bit-clear-open
+
+$(BIT_CLEAR_DIR)/equal.done: $(call stamp,eco-bit-clear-equal,$(BIT_CLEAR_RTL) $(ECO_PATCHES) $(BIT_CLEAR_CELLS) $(BIT_CLEAR_MACROS) scripts/bit_clear_proof.py) $(ECO_DIR)/sources.done
+	$(BIT_CLEAR_PROOF) equal --patched-rtl $(ECO_RTL) --out $(BIT_CLEAR_DIR) --base-rtl $(BIT_CLEAR_RTL) --stub $(BIT_CLEAR_CELLS) $(BIT_CLEAR_MACROS)
+	touch $@
+
+$(BIT_CLEAR_DIR)/hold.done: $(call stamp,eco-bit-clear-hold,$(ECO_PATCHES) $(BIT_CLEAR_CELLS) $(BIT_CLEAR_MACROS) eco/formal/bit_clear_hold.sv scripts/bit_clear_proof.py) $(ECO_DIR)/sources.done
+	$(BIT_CLEAR_PROOF) hold --patched-rtl $(ECO_RTL) --out $(BIT_CLEAR_DIR) --cell $(BIT_CLEAR_CELLS) --stub $(BIT_CLEAR_MACROS)
+	touch $@
+
+bit-clear-equal: $(BIT_CLEAR_DIR)/equal.done
+bit-clear-hold: $(BIT_CLEAR_DIR)/hold.done
+
+bit-clear-equal-bad: $(ECO_DIR)/sources.done
+	$(BIT_CLEAR_PROOF) equal --patched-rtl $(ECO_RTL) --out $(BIT_CLEAR_DIR)/bad --base-rtl $(BIT_CLEAR_RTL) --stub $(BIT_CLEAR_CELLS) $(BIT_CLEAR_MACROS) --bad
+
+bit-clear-hold-bad: $(ECO_DIR)/sources.done
+	$(BIT_CLEAR_PROOF) hold --patched-rtl $(ECO_RTL) --out $(BIT_CLEAR_DIR)/bad --cell $(BIT_CLEAR_CELLS) --stub $(BIT_CLEAR_MACROS) --bad
+
+bit-clear-open: bit-clear-equal bit-clear-hold bit-clear-equal-bad bit-clear-hold-bad
+
 # TARGETS
 .PHONY: change-all
 # The two proofs of the patched RTL run on their own: on this build they have not
 # ended within an hour, and an undecided proof is no pass.
 change-all: eco-sources change change-gds change-handoff change-picture spare-list-change gds-layers
 
-checks-change: check-spares-change check-spares-change-bad gds-layers-bad
+checks-change: check-spares-change check-spares-change-bad gds-layers-bad bit-clear-open
