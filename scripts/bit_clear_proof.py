@@ -7,9 +7,10 @@ with no AHB write carrying bit 31, in two parts run with Yosys and SBY.
          equal (equiv_make, equiv_simple). Cells and memories are the same boxes on
          both sides, and the proof takes a box with equal inputs to give equal
          outputs.
-  hold   The patched RTL in the formal wrapper eco/formal/bit_clear_hold.sv: with
-         bit 31 of every write at 0, CTRL[31]'s register is 0 from the end of both
-         resets on, for any order of the two clocks' edges, proved by ABC's PDR.
+  hold   The patched RTL with the properties of eco/formal/bit_clear_hold.sv bound
+         into its top: with bit 31 of every write at 0, CTRL[31] is 0 from the end
+         of both resets on, for any order of the two clocks' edges, proved by
+         ABC's PDR.
 
 Together: with no write carrying bit 31, the patched RTL acts as release 1.5.1's
 after both resets. --bad runs each part on the input that must fail: 'equal' with
@@ -116,8 +117,8 @@ def hold(args):
         "[engines]", engine, "",
         "[script]",
         "read_verilog -sv -lib " + " ".join(os.path.basename(s) for s in args.stub),
-        f"read_slang {define}--top bit_clear_hold " + " ".join(os.path.basename(f) for f in files),
-        "hierarchy -top bit_clear_hold",
+        f"read_slang {define}--top {TOP} " + " ".join(os.path.basename(f) for f in files),
+        f"hierarchy -top {TOP}",
         "proc",
         # The RTL's own assertions are not part of this proof.
         f"delete t:$check a:src={wrapper}* %d",
@@ -160,7 +161,7 @@ def main():
     parser.add_argument("--patched-rtl", nargs="+", required=True)
     parser.add_argument("--cell", nargs="+", default=[], help="cell models read as logic (hold)")
     parser.add_argument("--stub", nargs="+", required=True, help="modules read as boxes")
-    parser.add_argument("--wrapper", default="eco/formal/bit_clear_hold.sv")
+    parser.add_argument("--wrapper", default="eco/formal/bit_clear_hold.sv", help="properties bound into the top (hold)")
     parser.add_argument("--out", required=True)
     parser.add_argument("--bad", action="store_true")
     args = parser.parse_args()
