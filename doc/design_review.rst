@@ -690,8 +690,8 @@ marked "to be written" does not exist yet.
        the bit set and 1,000 with it clear. That transition is tested with
        the bit set and clear, and the bench fails on a missed rate.
      - the patched testbench's directed cases (run bench-1.6), the goal
-       ``bench_dirty_rate_bit_set_permille`` (release 1.6's sign-off, to be
-       run)
+       ``bench_dirty_rate_bit_set_permille`` (run signoff-1.6: 800 at both
+       grades)
    * - DR-42
      - The ahb run writes 0xFFFF_FFF8 to CTRL and expects it to read 0 ("CTRL
        unused bits"). With bit 31 defined it reads 0x8000_0000, and the run
@@ -706,7 +706,9 @@ marked "to be written" does not exist yet.
        31, shows the bit-clear block unchanged. The register map says that
        CTRL[30:3] must be written 0.
      - the patched bench (run bench-1.6), the bit-clear proof (run
-       change-1.6: three attempts undecided, open)
+       proofs-1.6: with Yosys and SBY, 23,212 of 23,212 points equal and
+       CTRL[31] held at 0 by PDR, both bad forms failing; the equivalence
+       checker left it undecided in four forms)
    * - DR-43
      - The used clock gate also clocks its cluster's second flop, which then
        loads 0 on every CTRL write and reset. A reference built less the used
@@ -733,8 +735,8 @@ marked "to be written" does not exist yet.
      - low
      - The SDC picks the spare flops whose clock gate enable is still on its
        cluster's tie net, so each database decides for itself.
-     - ``constrained`` in both releases' sign-off (run signoff-1.5.1 passes;
-       release 1.6's runs to be run)
+     - ``constrained`` in both releases' sign-off (runs signoff-1.5.1 and
+       signoff-1.6 pass)
    * - RV-5
      - Sign-off's equivalence left 29 spare flops undecided at both grades
        (runs signoff-1.5 and release-1.5), and the pending row put the fault

@@ -1147,9 +1147,13 @@ sign-off ``rtl``              the final netlist with the patched RTL
 our own proof                 the routed netlist with the patched RTL, with
                               registers free
 bit-clear proof               release 1.5.1's RTL with the patched RTL,
-                              synthesized, after both resets and with
-                              ``ahb_hwdata[31]`` held at 0, so that no write
-                              carries bit 31
+                              after both resets and with ``ahb_hwdata[31]``
+                              held at 0, so that no write carries bit 31: the
+                              two RTLs register by register with CTRL[31] at
+                              0, and CTRL[31] held at 0 after both resets when
+                              no write carries bit 31 (``make bit-clear-open``,
+                              with Yosys and SBY, since the equivalence
+                              checker left it undecided in four forms)
 gate-level simulation         the patched bench on both netlists, the
                               replayed reference and the routed one
 ============================= ============================================
@@ -1188,8 +1192,9 @@ hold at FF, func and shift              at least +5.9 ps
 hold at SS, func and shift              at least +8.7 ps
 snoop and dirty rates, bit clear        1,000 per 1,000 cycles
 dirty rate, named pattern, bit set      800 per 1,000 cycles
-``cell_area_um2``                       at most 6,365.6 um2, release
-                                        1.5.1's, since nothing is added
+``cell_area_um2``                       at most 6,365.614 um2, release
+                                        1.5.1's 6,365.613 um2, since
+                                        nothing is added
 ``power_mw``                            at most 83.2 mW at 850 MHz and
                                         88.0 mW at 900 MHz
 LEF                                     byte-equal to the released abstract

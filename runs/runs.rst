@@ -391,3 +391,23 @@ figures of the last recorded sign-off run.
      - 0
      - 39,865 cells
      - 27,349
+   * - `proofs-1.6 <proofs-1.6.rst>`_
+     - c5c0c33, 0821410
+     - the project's proofs of the patched RTL: the equivalence checker's third form for the routed netlist and fourth for the bit-clear block undecided; the bit-clear proof with Yosys and SBY passes, both bad forms failing
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - RTL
+     - not run
+   * - `signoff-1.6 <signoff-1.6.rst>`_
+     - ffbe92c (configurations of 2efffc7)
+     - sign-off of release 1.6 at 850 MHz and at 900 MHz with release 1.5.1's base layers frozen; a first pair failed only the cell area goal, written rounded
+     - +95.0 (850 MHz), +30.0 (900 MHz); SIGNOFF PASS under both
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 39,865 cells, none added or moved
+     - 27,349

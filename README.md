@@ -20,20 +20,21 @@ freeze). The review of the plan is in
 that places the block are in [doc/integration.rst](doc/integration.rst), and
 every run that decided something is in [runs/](runs/runs.rst).
 
-**Status: release 1.5.1, signed off. Run signoff-1.5.1 gives SIGNOFF PASS
-at 850 MHz and at 900 MHz, with the lock compared and every goal met, and
-the release runs (release-1.5.1) pass the release bars under both.** Release
-1.5.1 is release 1.5's layout, byte for byte in its DEF, netlist and LEF,
-with a reference for sign-off's equivalence that holds the spare clusters:
-the netlist written right after the spare stage, which decides all 72 spare
-flops where the synthesized netlist left 29 undecided (run signoff-1.5.1).
-Release 1.6, the first metal-only change, is built but not signed off:
-CTRL[31] (EARLY_READ_DIS) turns the early read of the next line off, and is
-made from 15 spare cells on release 1.5.1's routed database with no cell
-added or moved (run change-1.6). Its RTL and testbench are patches in
-`eco/`, and its two sign-off configurations were stopped by the machine's
-memory before a verdict, after 22 checks passed at 850 MHz and 11 at
-900 MHz; its release runs have not run.
+**Status: release 1.6, signed off. Run signoff-1.6 gives SIGNOFF PASS at
+850 MHz and at 900 MHz, with the lock compared, the base layers, pins and
+outline of release 1.5.1 frozen and every goal met.** Release 1.6 is the
+block's first metal-only change: CTRL[31] (EARLY_READ_DIS) turns the early
+read of the next line off, made from 15 spare cells on release 1.5.1's
+routed database in the metal and via layers M2 to M7 and V1 to V6, with no
+cell added, removed, resized or moved (run change-1.6). Its RTL and
+testbench are patches in `eco/`, applied in the build, so `rtl/` and `tb/`
+stay release 1.5.1's. With no write carrying bit 31 the patched RTL is
+release 1.5.1's (run proofs-1.6).
+Release 1.5.1 is release 1.5's layout, byte for byte in its DEF, netlist and
+LEF, with a reference for sign-off's equivalence that holds the spare
+clusters: the netlist written right after the spare stage, which decides all
+72 spare flops where the synthesized netlist left 29 undecided (runs
+signoff-1.5.1 and release-1.5.1, SIGNOFF PASS at both grades).
 Release 1.5 is release 1.4's RTL, outline, pins, grid and LEF, and its
 constraints with one bound added for the spare flops' scan outputs, with 36
 spare clusters in the base layers, so that a later change to the function
@@ -60,7 +61,7 @@ commands name the commit, because a new clone may not carry the release tags.
 | 1.4 | 0c90c34 (`release-1.4`), flow, checks and RTL of 7029da6 | `git checkout 7029da6 && make signoff` (both grades) | trial-900, closure-900, signoff-1.4, release-1.4 | `build/handoff/` |
 | 1.5 | 2b95f6d (`release-1.5`), flow, checks and RTL of 1368bf0 | `git checkout 1368bf0 && make signoff` (both grades) | outputs-1.5, spares-1.5, signoff-1.5, rehearsal-1.5, release-1.5 | `build/handoff/` |
 | 1.5.1 | 56dc285 (`release-1.5.1`), flow, checks and RTL of e6f61a7 | `git checkout e6f61a7 && make signoff` (both grades) | signoff-1.5.1, release-1.5.1 | `build/handoff/` |
-| 1.6 | not released; on release 1.5.1 | `make signoff` on this commit: release 1.5.1, the change, then sign-off of the change at both grades (`make signoff-base` signs off release 1.5.1) | bench-1.6, change-1.6 | `build/eco/handoff/` |
+| 1.6 | the release commit of run signoff-1.6 (`release-1.6`), flow, checks and patches of 5747ff4; on release 1.5.1 | `git checkout 5747ff4 && make signoff` (both grades: release 1.5.1, the change, its checks and proofs, then sign-off of the change; `make signoff-base` signs off release 1.5.1) | bench-1.6, change-1.6, proofs-1.6, signoff-1.6 | `build/eco/handoff/` |
 
 Release 1.1's LEF, which is byte-equal to release 1.0's, is kept as the
 block's released abstract in `handoff/otoro_srg.lef` (integration notes,
@@ -69,13 +70,19 @@ release 1.2's built LEF equal to it.
 
 Open and known:
 
-- release 1.6 has no sign-off verdict: both runs of its configurations
-  were stopped by the machine's memory beside release 1.5.1's release runs
-  (run change-1.6), and its release runs have not run;
-- the project's own proofs of release 1.6's patched RTL are undecided: the
-  routed netlist against the patched RTL ran out of its search budget, and
-  three forms of the bit-clear proof ended or were stopped without an
-  answer (run change-1.6). Sign-off's `equiv` and `rtl` pass on the change;
+- the project's own proof of release 1.6's routed netlist against the
+  patched RTL (`make equivalence-change`) is undecided after three forms:
+  the equivalence checker found no relation between the registers, or used
+  up its budget with 1,801 registers of the RTL unknown (runs change-1.6 and
+  proofs-1.6). Sign-off's `equiv` (against release 1.5.1's reference with
+  the change replayed) and `rtl` (against the patched RTL) pass on it;
+- the equivalence checker left the bit-clear proof undecided in four forms
+  (`make bit-clear-proof`); Yosys and SBY prove it instead (`make
+  bit-clear-open`, run proofs-1.6), the first part pairing the registers of
+  the two RTLs by name;
+- the first full runs of release 1.6 failed the cell area goal, written as
+  6,365.6 um2 where release 1.5.1's figure is 6,365.61342 um2; the goal now
+  holds the exact figure (run signoff-1.6);
 - after the change, 13 registers at the west end of the lower band lie
   beyond 25 um of a free core spare flop, the furthest at 30.89 um, because
   the change uses both flops of cluster 0 (`spare-reach-free-core_clk` in
@@ -126,12 +133,11 @@ Open and known:
 - the sign-off's DRC deck runs on 61 of the die's 304 windows;
 - SRAM figures rest on typical-only views and are estimates.
 
-Not run for release 1.5.1: the rebuild of releases 1.0 to 1.5 from their
-commits, and its own sign-off from an empty build folder at e6f61a7 (run
-signoff-1.5.1 says which stages were redone; a clean checkout of b5b489e,
-whose base flow is the same, rebuilt the same routed DEF and GDS from an
-empty folder, run change-1.6). The rehearsal's
-record no longer counts the comparison it made outside the project.
+Not run for release 1.6: the rebuild of releases 1.0 to 1.5.1 from their
+commits, and a sign-off from an empty build folder at 5747ff4: its build
+started empty at b5b489e (run change-1.6), and the commits since change no
+input of a build stage (run signoff-1.6). The rehearsal's record no longer
+counts the comparison it made outside the project.
 
 ## Targets and results
 
@@ -174,21 +180,26 @@ on 7029da6) where they moved.
 | Equivalence | RTL to routed netlist | sign-off's `equiv` against the netlist after the spare stage: 8,153 of 8,153 registers (release 1.5: 29 spare flops undecided); `rtl` passes; project's proof: equal | same | sign-off: pass |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (signoff-1.5.1, 29 checks); release-1.5.1 passes, 30 checks | SIGNOFF PASS (signoff-1.5.1); release-1.5.1 passes | SIGNOFF PASS |
 
-Release 1.6's change beside release 1.5.1, from the stopped first sign-off
-attempt on a clean checkout of b5b489e (run change-1.6). No verdict was
-given, and the 900 MHz run stopped before timing:
+Release 1.6's figures are from run signoff-1.6 (configurations of 2efffc7,
+checkout ffbe92c), the change on release 1.5.1's routed database, beside
+release 1.5.1's; the change's figures from run change-1.6:
 
 | Target | Specification | Release 1.6, 850 MHz | Release 1.6, 900 MHz | Release 1.5.1, 850 / 900 MHz |
 |---|---|---|---|---|
-| Setup, SS, func | goal +20 ps at 850 MHz, +10 ps at 900 MHz | +95.0 ps (timer report; goals not judged) | not reached | +96.7 / +31.7 ps |
-| Hold, FF and SS, func and shift | goal +5.9 ps at FF, +8.7 ps at SS | +7.6 ps at FF, +11.7 ps at SS (timer report) | not reached | +7.6 / +13.5 ps |
-| Frozen base layers, pins, outline | metal and vias alone | pass: 0 cells added, removed, resized or moved | pass | (start) |
-| Equivalence | against release 1.5.1's reference with the change replayed; RTL check against the patched RTL | `equiv` pass, `rtl` pass (28 free spare flops on random runs) | `equiv` pass | pass |
+| Setup, SS, func | goal +20 ps at 850 MHz, +10 ps at 900 MHz | +95.0 ps; outputs +141.0 ps | +30.0 ps; outputs +76.0 ps | +96.7 / +31.7 ps; outputs +149.2 / +84.2 ps |
+| Hold, FF and SS, func and shift | goal +5.9 ps at FF, +8.7 ps at SS | +7.6 ps at FF, +11.7 ps at SS | +7.6 ps at FF, +11.7 ps at SS | +7.6 / +13.5 ps |
+| Frozen base layers, pins, outline | metal and vias alone | 0 changes in each (sign-off `frozen`); 0 cells added, removed, resized or moved | same | (start) |
+| Cell area, die | nothing added; die unchanged | 6,365.61342 um2 (goal at most 6,365.614); die 29,284.5 um2 | same | 6,365.61342 um2; 29,284.5 um2 |
+| Power | goal at most 83.2 mW / 88.0 mW | 83.14 mW | 86.08 mW | 83.14 / 86.08 mW |
+| Equivalence | against release 1.5.1's reference with the change replayed; RTL check against the patched RTL; project's proofs | `equiv` 8,153 of 8,153 registers; `rtl` passes (28 free spare flops on random runs); bit-clear proof passes (Yosys and SBY); routed netlist against the patched RTL undecided | same | pass |
 | Spare cells | used and left | 15 used in clusters 0, 2, 4, 6, 8 (the gate group of cluster 0 whole); 525 of 540 free; reach on free flops 30.89 um on `core_clk` (listed), 9.8 um on `fab_clk` | same | 540 free |
-| New wires | within 100 ps at SS | longest 67.1 um (repeater hop); worst new transition 78.9 ps in the flow's extraction | same | none |
-| Mask layers changed | metal and vias | M2 to M7, V1 to V6 | same | none |
-| Bench | dirty rate 1,000 with the bit clear, 800 with it set in the named pattern | 1,000 and 800 (run bench-1.6) | same | 1,000 |
-| Sign-off | SIGNOFF PASS | no verdict: stopped after 22 checks passed | no verdict: stopped after 11 checks passed | SIGNOFF PASS |
+| New wires | within 100 ps at SS | longest 67.1 um (repeater hop); worst new transition 78.9 ps in the flow's extraction; sign-off `electrical` passes | same | none |
+| Mask layers changed | metal and vias | M2 to M7, V1 to V6 (`build/eco/handoff/changed_layers.txt`) | same | none |
+| Bench | dirty rate 1,000 with the bit clear, 800 with it set in the named pattern | 1,000 and 800; snoop rate 1,000 | same | 1,000 |
+| Mutants and coverage | at least release 1.5's | 27 of 30 and 19 of 20; 100% lines, 99.4% branches | same | same |
+| Static IR drop, DRC, LVS, routing | as release 1.5.1 | 0.57% / 0.56%; pass | same | pass |
+| Abstract | release 1.1's LEF | byte-equal (`rebuilt`) | same | same |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (signoff-1.6, 30 checks) | SIGNOFF PASS (signoff-1.6, 30 checks) | SIGNOFF PASS |
 
 The hold buffers by class on the final database (`make check-hold-classes`):
 
@@ -220,6 +231,7 @@ and spare checks fail on an unlisted miss and on a row whose check passes.
 
 The project needs the `signoff` command, the four flow tools named in
 [tools/README.rst](tools/README.rst), Verilator, OpenROAD (for pictures),
+Yosys and SBY with ABC and Yices (for release 1.6's bit-clear proof),
 Python 3 and the ASAP7 platform under `$FLOW_HOME`. All tool commands live in
 `tools/`. `build/` holds every result and is not committed.
 
@@ -235,7 +247,7 @@ Python 3 and the ASAP7 platform under `$FLOW_HOME`. All tool commands live in
 | `make check-scan-hops` | every shift hop of the routed database held to +5.9 ps of hold at FF, with the spare hops named (`check-scan-hops-bad` at 10 ps; `scan-hops-spef HOPS_SPEF=...` on another extraction) |
 | `make gds-layers` | the mask layers in which `GDS_CHANGED` differs from `GDS_BASE`, failing on a base layer or a moved cell (`gds-layers-bad`) |
 | `make output-report` | each output group's worst setup slack at SS on sign-off's parasitics, with the budgets read as sign-off reads them and as the router did (`AREA_SIGNOFF_DIR`, `AREA_OUT`) |
-| `make change-all` | release 1.6's change on a copy of the routed database, its reference for equivalence, GDS, hand-off views in `build/eco/handoff/`, picture, spare list with the used cells and changed mask layers; `make checks-change` runs the project's checks on it; `make eco-bench` runs the patched bench; `make equivalence-change` and `make bit-clear-proof` are the project's proofs of the patched RTL (both undecided so far) |
+| `make change-all` | release 1.6's change on a copy of the routed database, its reference for equivalence, GDS, hand-off views in `build/eco/handoff/`, picture, spare list with the used cells and changed mask layers; `make checks-change` runs the project's checks on it; `make eco-bench` runs the patched bench; `make bit-clear-open` proves the patched RTL equal to release 1.5.1's with no write carrying bit 31 (Yosys and SBY, with both bad forms); `make equivalence-change` and `make bit-clear-proof` are the equivalence checker's forms of the project's proofs (both undecided) |
 | `make signoff` | everything, the project's own checks on release 1.5.1 and on the change, then the whole sign-off of release 1.6 at 850 MHz and at 900 MHz; `make signoff-base` signs off release 1.5.1 |
 
 The test command is `make ci`.
