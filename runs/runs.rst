@@ -411,3 +411,13 @@ figures of the last recorded sign-off run.
      - 0
      - 39,865 cells, none added or moved
      - 27,349
+   * - `release-1.6 <release-1.6.rst>`_
+     - d2f0c4e
+     - release runs of release 1.6 at 850 MHz and at 900 MHz (SIGNOFF PASS under both, 31 checks, record 35 of 35), and the project's checks of the change
+     - +95.0 (850 MHz), +30.0 (900 MHz)
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 39,865 cells, none added or moved
+     - 27,349

@@ -22,7 +22,8 @@ every run that decided something is in [runs/](runs/runs.rst).
 
 **Status: release 1.6, signed off. Run signoff-1.6 gives SIGNOFF PASS at
 850 MHz and at 900 MHz, with the lock compared, the base layers, pins and
-outline of release 1.5.1 frozen and every goal met.** Release 1.6 is the
+outline of release 1.5.1 frozen and every goal met, and the release runs
+(release-1.6) pass the release bars under both.** Release 1.6 is the
 block's first metal-only change: CTRL[31] (EARLY_READ_DIS) turns the early
 read of the next line off, made from 15 spare cells on release 1.5.1's
 routed database in the metal and via layers M2 to M7 and V1 to V6, with no
@@ -61,7 +62,7 @@ commands name the commit, because a new clone may not carry the release tags.
 | 1.4 | 0c90c34 (`release-1.4`), flow, checks and RTL of 7029da6 | `git checkout 7029da6 && make signoff` (both grades) | trial-900, closure-900, signoff-1.4, release-1.4 | `build/handoff/` |
 | 1.5 | 2b95f6d (`release-1.5`), flow, checks and RTL of 1368bf0 | `git checkout 1368bf0 && make signoff` (both grades) | outputs-1.5, spares-1.5, signoff-1.5, rehearsal-1.5, release-1.5 | `build/handoff/` |
 | 1.5.1 | 56dc285 (`release-1.5.1`), flow, checks and RTL of e6f61a7 | `git checkout e6f61a7 && make signoff` (both grades) | signoff-1.5.1, release-1.5.1 | `build/handoff/` |
-| 1.6 | the release commit of run signoff-1.6 (`release-1.6`), flow, checks and patches of 5747ff4; on release 1.5.1 | `git checkout 5747ff4 && make signoff` (both grades: release 1.5.1, the change, its checks and proofs, then sign-off of the change; `make signoff-base` signs off release 1.5.1) | bench-1.6, change-1.6, proofs-1.6, signoff-1.6 | `build/eco/handoff/` |
+| 1.6 | d2f0c4e (`release-1.6`), flow, checks and patches of 5747ff4; on release 1.5.1 | `git checkout 5747ff4 && make signoff` (both grades: release 1.5.1, the change, its checks and proofs, then sign-off of the change; `make signoff-base` signs off release 1.5.1) | bench-1.6, change-1.6, proofs-1.6, signoff-1.6, release-1.6 | `build/eco/handoff/` |
 
 Release 1.1's LEF, which is byte-equal to release 1.0's, is kept as the
 block's released abstract in `handoff/otoro_srg.lef` (integration notes,
@@ -199,7 +200,7 @@ release 1.5.1's; the change's figures from run change-1.6:
 | Mutants and coverage | at least release 1.5's | 27 of 30 and 19 of 20; 100% lines, 99.4% branches | same | same |
 | Static IR drop, DRC, LVS, routing | as release 1.5.1 | 0.57% / 0.56%; pass | same | pass |
 | Abstract | release 1.1's LEF | byte-equal (`rebuilt`) | same | same |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (signoff-1.6, 30 checks) | SIGNOFF PASS (signoff-1.6, 30 checks) | SIGNOFF PASS |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (signoff-1.6, 30 checks); release-1.6 passes, 31 checks, record 35 of 35 | SIGNOFF PASS (signoff-1.6, 30 checks); release-1.6 passes, 31 checks | SIGNOFF PASS |
 
 The hold buffers by class on the final database (`make check-hold-classes`):
 
