@@ -29,8 +29,8 @@ read of the next line off, made from 15 spare cells on release 1.5.1's
 routed database in the metal and via layers M2 to M7 and V1 to V6, with no
 cell added, removed, resized or moved (run change-1.6). Its RTL and
 testbench are patches in `eco/`, applied in the build, so `rtl/` and `tb/`
-stay release 1.5.1's. With no write carrying bit 31 the patched RTL is
-release 1.5.1's (run proofs-1.6).
+stay release 1.5.1's. After both resets, with no write carrying bit 31, the
+patched RTL acts as release 1.5.1's (run proofs-1.6).
 Release 1.5.1 is release 1.5's layout, byte for byte in its DEF, netlist and
 LEF, with a reference for sign-off's equivalence that holds the spare
 clusters: the netlist written right after the spare stage, which decides all
