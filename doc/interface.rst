@@ -205,7 +205,8 @@ M 4'b0110, Err 4'b0100.
 
 - A GO whose CQID (0 to PRB_DEPTH-1) names an allocated PRB entry, with state
   S, E or M, moves that entry to phase GO. A fill will follow before the free.
-- A GO with state I or Err changes nothing, because no fill follows.
+- A GO with state I or Err on a PRB entry changes nothing, because no fill
+  follows.
 - Any of the five GO messages above whose CQID is 64 to 95 and names an
   allocated WBB entry (entry CQID-64) moves that entry to phase PULLED. The
   host has then ordered the write-back, and its data goes to the host from the
@@ -482,7 +483,9 @@ new one. A ``prb_index`` of PRB_DEPTH or more is accepted,
 changes nothing and counts in PROTO_COUNT.
 
 A pinned WBB entry is unpinned once the second row of its line (row 2i+1) has
-been read from the write-back memory and its WBB notice has been accepted. The
+been read from the write-back memory and its WBB notice has been accepted.
+It is unpinned from the cycle after the later of the two, so ``wbb_ready`` in
+that cycle no longer follows the pin rule of Handshakes for it. The
 eviction beats of entry i are held in rows 2i and 2i+1 of the write-back
 memory until the entry is allocated again.
 
@@ -525,12 +528,19 @@ ready, and never makes ``pull_ready`` wait for ``upd_ready`` or
 on ``upd_`` and ``wbb_`` for X:
 
 - A waiting E to M update of X is withdrawn, because X is now S or I.
+- A waiting state change of X of any other kind, such as E to S, is withdrawn
+  when X is now I.
 - A waiting eviction of X is withdrawn when X is now I.
 - A waiting dirty WBB allocate of X becomes a clean one when X is now S, and
   is withdrawn, with its eviction, when X is now I.
+- A waiting repair of the way that held X is presented again, from the cycle
+  after the handshake, with the way's entry as the pull left it. This holds
+  for each repair that waits for the way, however many repair pulls named it.
 
-This is the only case in which ``upd_valid`` or ``wbb_valid`` may fall without
-a transfer.
+The block cannot tell that a waiting request has gone stale, so only the
+cache can make these changes. This recomputation at a pull handshake for
+the line is the only case in which ``upd_valid`` or ``wbb_valid`` may fall
+without a transfer, or a waiting ``upd_`` or ``wbb_`` payload may change.
 
 Data return and D2H Data
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -551,8 +561,9 @@ leave first come first served, one line at a time, chunk 0 first and the two
 chunks as consecutive transfers. A write-back line counts from its decision,
 and a pulled line from the cycle after the handshake of its beat 0, when the
 beat is in the stage. When both arrive in one cycle, the pulled line goes
-first. Up to four write-back lines wait for the output, and a row 3 decision
-that finds the four places full replays.
+first. Three write-back lines can wait behind the line moving into the D2H
+Data output, whichever kind that line is, and a row 3 decision that finds
+three waiting replays.
 
 The D2H Data output has two entries. ``d2h_dat_valid`` and the payload come
 from the first, and the second moves up when the first is taken. The two
@@ -635,8 +646,9 @@ happens between its issue and its decision:
   decision cycle.
 
 It also replays when its decision needs a resource that is busy: a pull with
-no room in the pull output, a row 3 line with the write-back places full, or a
-parity error while the repair pulls of another snoop are still going out.
+no room in the pull output, a row 3 line while three write-back lines wait,
+or a parity error while the repair pulls of another snoop are not yet all in
+the pull output register and its skid entry.
 
 A snoop parks only on the table's park rows. A park may rest on a stale
 lookup, because the release is checked against the current state every
@@ -702,8 +714,12 @@ before D2H Resp valid.
        accepted. For a SnpCur data pull, the cache may evict and refill the
        way, and then serves the line from its write-back copy (the pull
        carries the line address).
-   * - Pull and a waiting update or WBB change for the line
-     - The cache takes the pull and recomputes the waiting request.
+   * - Pull and a waiting update, repair or WBB change for the line
+     - The cache takes the pull and recomputes the waiting request (Pulls and
+       data): a state change or eviction that the pull makes wrong is
+       withdrawn, a dirty WBB allocate becomes clean or is withdrawn, and a
+       repair of the pulled way is presented again with the way's new
+       entry.
    * - Two snoops to one line
      - Does not occur, because the host keeps at most one snoop per line
        outstanding (CXL.cache, "Multiple Snoops to the Same Address").
@@ -770,9 +786,11 @@ The cache must:
   with Bogus set exactly when the entry's WBB notice was received.
 - Keep the mirror's view by posting every fill, eviction and state change on
   ``upd_``.
-- Follow the pull rules above, including the recomputation at a pull
-  handshake, and answer every data pull with two beats and every repair pull
-  with a repair update.
+- Follow the pull rules above, including the recomputation of every waiting
+  update, repair and WBB change of a line at a pull handshake for that line,
+  and answer every data pull with two beats and every repair pull with a
+  repair update that carries the way's entry as it is when the update is
+  accepted.
 - Come up empty after a core reset.
 
 Resets
@@ -849,11 +867,14 @@ get a zero-wait OKAY.
 - Access is by word only. An ``ahb_hsize`` other than 3'b010, or
   ``ahb_haddr[1:0]`` other than 0, ends at once with a two-cycle ERROR and
   changes nothing. So does any transfer while the core is in reset.
-- A word address outside the map reads 0 and ignores writes, with OKAY.
-- At 400 and 850 MHz a register read or write ends five or six fab_clk cycles
-  after its address phase (four or five wait states), depending on the phase
-  of the two clocks. A transfer that follows another waits in
-  addition until the previous acknowledge has fallen. Every transfer ends
+- A word address outside the map reads 0 and ignores writes, with OKAY,
+  after the wait states of a register access.
+- A write to STATUS changes nothing and ends with OKAY.
+- With fab_clk at 400 MHz and core_clk at 850 or 900 MHz, a register read or
+  write ends five or six fab_clk cycles after its address phase (four or five
+  wait states), depending on the phase of the two clocks. A transfer that
+  follows another waits in addition until the previous acknowledge has
+  fallen. Every transfer ends
   within 24 fab_clk cycles of its address phase.
 - Counters are 32 bits, wrap, and count only while COUNT_EN is 1. Each counts
   at most one per core cycle. Writing any value to a counter clears it.

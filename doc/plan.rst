@@ -197,7 +197,9 @@ Replay, park and release:
   set is written to the mirror, one or two cycles after its handshake, and an
   update that lands before the park makes the snoop replay instead.
 - One repair register sends one op 3 pull per failing way, lowest way first,
-  ahead of new decisions. A second parity error while it is busy replays.
+  ahead of new decisions. A second parity error replays while the repair
+  pulls of the first are not yet all in the pull output register and its
+  skid entry.
 
 Pulls and D2H Resp:
 
@@ -239,10 +241,12 @@ Staging        fakeram7_64x256  1     32 slots, rows 2s and 2s+1, written by pul
 ============== ================ ===== ==================================================
 
 The macros are single port, so each does one access per cycle. A line taken
-from the write-back macro is read into the D2H Data output, and up to four
-such lines wait in a queue. A pulled beat goes from the input stage to the
-output when the output has room and no older line or macro read is ahead of
-it, and to its staging slot otherwise. On both data macros reads win over
+from the write-back macro is read into the D2H Data output, and three such
+lines can wait in a queue behind the line moving into the output, whichever
+kind that line is; a row 3 decision that finds three waiting replays. A
+pulled beat goes from the input stage to the output when the output has room
+and no older line or macro read is ahead of it, and to its staging slot
+otherwise. On both data macros reads win over
 writes, and a one-beat skid register holds a data return beat that loses, so
 a stream of dirty snoops keeps D2H Data busy at one chunk per cycle. The staging slot
 table offers the lowest free slot and holds it until chunk 1 of its line has
@@ -1621,7 +1625,7 @@ the allocate in C+1 while the beat is in the stage, and the beat's report
 reaches the copy together with the allocate. The release 1.2 rule, with the
 pin term, passes. The model leaves out the D2H Data output entries, pulled
 lines and the staging macro, the mirror, the PRB and state-changing pulls,
-parks and the other table rows, the four-place limit of the write-back queue,
+parks and the other table rows, the limit of the write-back queue,
 core reset, D2H Resp, clean evictions and write-pull data, refused ``cdat_``
 offers and the 64-cycle bound of the hold, and checks no liveness.
 
@@ -1636,9 +1640,11 @@ The models needed these decisions, which the interface document states:
    cycle.
 4. ``upd_ready`` is low in the cycle of a next-state write. This follows from
    the pull rule, so no separate bank term is needed.
-5. At a pull handshake the cache withdraws a waiting E to M update or an
-   eviction of a line now I, and turns a waiting dirty WBB allocate into a
-   clean one (line now S) or drops it (line now I).
+5. At a pull handshake the cache withdraws a waiting E to M update, and a
+   state change or eviction of a line now I, and turns a waiting dirty WBB
+   allocate into a clean one (line now S) or drops it (line now I). It also
+   presents a waiting repair of the pulled way again with the way's new
+   entry, a case that the models leave out with parity and repair pulls.
 6. The cache sends DirtyEvict after its eviction update is accepted, frees the
    WBB entry only after GO-WritePull and no earlier than the cycle of its
    second beat, and sends write-pull data after the free, bogus exactly when
