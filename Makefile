@@ -115,6 +115,9 @@ picture: $(LAYOUT_PICTURE)
 -include scripts/gds_layers.mk
 
 # SIGN-OFF
+# Sign-off leaves each run's parasitics in SIGNOFF_DIR/NAME/parasitics, where the
+# shift hops of the spare flops are timed once more after the runs.
+SIGNOFF_DIR := $(BUILD)/signoff
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 
@@ -128,6 +131,7 @@ signoff: all
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(CONFIG_900) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) check-change-hops-spef HOPS_SPEF_DIR=$(SIGNOFF_DIR)/$(TOP)_eco/parasitics || status=1; \
 	exit $$status
 
 signoff-base: synth layout equivalence handoff
@@ -137,6 +141,7 @@ signoff-base: synth layout equivalence handoff
 	status=0; \
 	signoff run $(BASE_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(BASE_CONFIG_900) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) scan-hops-spef HOPS_SPEF_DIR=$(SIGNOFF_DIR)/$(TOP)/parasitics || status=1; \
 	exit $$status
 
 # CI
@@ -157,3 +162,4 @@ ci:
 	$(MAKE) check-scan check-reset check-slvt check-utilization SCAN_NETLIST=$(PLACED_NETLIST) SCAN_CHAIN_FILE=$(SCAN_CHAINS) \
 	  SLVT_DESIGN=$(PLACED_DEF)
 	$(MAKE) check-spares-placed check-spares-bad
+	$(MAKE) clock-layers-step-bad check-scan-hops-ss-bad

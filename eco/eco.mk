@@ -115,7 +115,7 @@ CHANGE_CHECKS_DIR := $(CHECKS_DIR)/change
 ECO_RTL := $(addprefix $(ECO_DIR)/,$(filter rtl/%,$(RTL)))
 
 .PHONY: checks-change check-change-scan check-change-reset check-change-hold check-change-ports \
-  check-change-clock-layers check-change-hops check-change-floorplan
+  check-change-clock-layers check-change-hops check-change-hops-spef check-change-floorplan
 
 check-change-scan: change-handoff
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO_HANDOFF_DIR)/$(TOP).v \
@@ -142,11 +142,17 @@ check-change-clock-layers: $(CHANGE_DEF)
 	tail -4 $(CHANGE_CHECKS_DIR)/clock_layers.rpt
 
 check-change-hops: $(CHANGE_DATABASE)
-	mkdir -p $(CHANGE_CHECKS_DIR)/hops
-	$(HOPS_ENV) HOPS_DATABASE=$(CHANGE_DATABASE) HOPS_ROUTED=1 HOPS_OUTPUT=$(CHANGE_CHECKS_DIR)/hops/routed.csv \
-	  $(LAYOUT_TOOL) flow/report_scan_hops.tcl > $(CHANGE_CHECKS_DIR)/hops/routed.log 2>&1 \
-	  || { tail -5 $(CHANGE_CHECKS_DIR)/hops/routed.log; exit 1; }
-	python3 scripts/scan_hops.py --routed $(CHANGE_CHECKS_DIR)/hops/routed.csv --check-min-ps $(HOPS_MIN_PS)
+	$(call hops_report,$(CHANGE_DATABASE),FF,$(CHANGE_CHECKS_DIR)/hops/routed_FF.csv,HOPS_ROUTED=1)
+	$(call hops_report,$(CHANGE_DATABASE),SS,$(CHANGE_CHECKS_DIR)/hops/routed_SS.csv,HOPS_ROUTED=1)
+	@$(call hops_check,$(CHANGE_CHECKS_DIR)/hops,routed)
+
+# The same hops of the change on another extraction: HOPS_SPEF_DIR names a folder with
+# FF.spef and SS.spef, such as the parasitics folder of a sign-off run of the change.
+check-change-hops-spef: $(CHANGE_DATABASE)
+	test -n "$(HOPS_SPEF_DIR)" || { echo "HOPS_SPEF_DIR names no folder"; exit 1; }
+	$(call hops_report,$(CHANGE_DATABASE),FF,$(CHANGE_CHECKS_DIR)/hops/spef_FF.csv,HOPS_SPEF=$(abspath $(HOPS_SPEF_DIR))/FF.spef)
+	$(call hops_report,$(CHANGE_DATABASE),SS,$(CHANGE_CHECKS_DIR)/hops/spef_SS.csv,HOPS_SPEF=$(abspath $(HOPS_SPEF_DIR))/SS.spef)
+	@$(call hops_check,$(CHANGE_CHECKS_DIR)/hops,spef)
 
 check-change-floorplan: $(CHANGE_DEF)
 	python3 scripts/check_floorplan.py --def $(CHANGE_DEF) --chains $(FINAL_SCAN_CHAINS) --settings flow/settings.tcl --routed

@@ -10,7 +10,7 @@ CELL_MODELS := $(wildcard tb/cells/*.sv) tb/macros/fakeram7_256x34.sv tb/macros/
 
 checks: check-scan check-reset check-slvt check-utilization report-clocks clock-layers check-models check-abstract \
   check-hold-classes check-hold-cells check-final-port-paths check-area-added check-spares spare-list \
-  check-scan-hops check-scan-hops-bad
+  clock-layers-step-bad check-scan-hops check-scan-hops-bad check-scan-hops-ss-bad
 
 # SCAN SHIFT
 # $(call scan_shift_check,FOLDER,NETLIST) builds cell models from the kit's Liberty,

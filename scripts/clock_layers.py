@@ -11,10 +11,8 @@ METAL_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9")
 # Pin access: wire on another layer counts as the way into a pin when both ends of the
 # segment lie within this distance of the outline of a cell or port pin on the same net.
 PIN_REACH_UM = 1.0
-# Staggered vias: a trunk that steps round a supply stack's landing pad drops through a
-# lower layer for a few tracks. A segment of at most this length with a via at both ends
-# counts with the vias.
-VIA_STEP_UM = 0.2
+# Every other wire off M6 and M7 on a net above the leaves is an exception, however
+# short, a segment between two vias included: only vias and pin access are allowed.
 
 # Cells that pass the clock on, by master name, with their input and output pins
 CLOCK_STAGES = (
@@ -148,7 +146,6 @@ def parse_net(statement, units, vias):
         pins.append((statement[index + 1], statement[index + 2]))
         index += 4
     segments = []
-    via_points = set()
     via_count = 0
     layer = None
     last = None
@@ -184,8 +181,6 @@ def parse_net(statement, units, vias):
             index += 3 if index + 2 < len(statement) and statement[index + 1] in ("USE", "SOURCE", "WEIGHT", "NONDEFAULTRULE", "PATTERN", "ORIGINAL", "FIXEDBUMP", "FREQUENCY", "ESTCAP") else 2
         elif word in vias:
             via_count += 1
-            if last is not None:
-                via_points.add(last)
             metals = [name for name in vias[word] if name in METAL_LAYERS]
             if layer in metals and len(metals) == 2:
                 layer = metals[1] if metals[0] == layer else metals[0]
@@ -194,7 +189,7 @@ def parse_net(statement, units, vias):
             index += 1
         else:
             raise DefError(f"net {statement[1]}: unread word {word}")
-    return {"pins": pins, "segments": segments, "vias": via_count, "via_points": via_points}
+    return {"pins": pins, "segments": segments, "vias": via_count}
 
 
 def clock_nets(port, components, nets):
@@ -250,20 +245,20 @@ def measure(name, net, components, ports):
             boxes.append(components[instance][1])
     lengths = defaultdict(float)
     access = 0.0
-    steps = 0.0
     beyond = 0.0
+    exceptions = 0
     for layer, start, end in net["segments"]:
         length = abs(end[0] - start[0]) + abs(end[1] - start[1])
         lengths[layer] += length
-        if layer in TRUNK_LAYERS:
+        if layer in TRUNK_LAYERS or length == 0.0:
+            # A point with no length is a via's landing, not wire.
             continue
         if any(near(start, box, PIN_REACH_UM) and near(end, box, PIN_REACH_UM) for box in boxes):
             access += length
-        elif length <= VIA_STEP_UM and start in net["via_points"] and end in net["via_points"]:
-            steps += length
         else:
             beyond += length
-    return lengths, access, steps, beyond
+            exceptions += 1
+    return lengths, access, beyond, exceptions
 
 
 def main():
@@ -285,13 +280,15 @@ def main():
     layers = METAL_LAYERS[:7]
     lines = []
     lines.append(f"Clock nets above the leaves must keep to {' and '.join(TRUNK_LAYERS)}. Wire on another layer is pin access "
-                 f"when both ends of the segment lie within {PIN_REACH_UM} um of the outline of a cell or port on the net, "
-                 f"and a via step when the segment is at most {VIA_STEP_UM} um long with a via at both ends.")
+                 f"when both ends of the segment lie within {PIN_REACH_UM} um of the outline of a cell or port on the net; "
+                 f"every other segment off {' and '.join(TRUNK_LAYERS)} is an exception, however short.")
     lines.append("")
-    header = f"{'net':<40} {'clock':<9} " + " ".join(f"{layer:>8}" for layer in layers) + f" {'access':>8} {'steps':>8} {'beyond':>8} {'vias':>6}"
+    header = f"{'net':<40} {'clock':<9} " + " ".join(f"{layer:>8}" for layer in layers) + f" {'access':>8} {'beyond':>8} {'except':>6} {'vias':>6}"
     lines.append("Wire in um by layer, nets above the leaves")
     lines.append(header)
     failures = []
+    exception_total = 0
+    exception_length = 0.0
     empty = []
     leaf_totals = defaultdict(float)
     counts = defaultdict(int)
@@ -300,7 +297,7 @@ def main():
             info = tree[name]
             if info["odd"]:
                 failures.append(f"{name}: clock reaches {', '.join(info['odd'][:3])}, which is neither a clock stage nor a clock pin")
-            lengths, access, steps, beyond = measure(name, nets[name], components, ports)
+            lengths, access, beyond, exceptions = measure(name, nets[name], components, ports)
             if info["leaf"]:
                 counts[clock, "leaf"] += 1
                 for layer, length in lengths.items():
@@ -310,9 +307,11 @@ def main():
             if not nets[name]["segments"] and not nets[name]["vias"]:
                 empty.append(name)
             lines.append(f"{name:<40} {clock:<9} " + " ".join(f"{lengths.get(layer, 0.0):8.1f}" for layer in layers)
-                         + f" {access:8.1f} {steps:8.2f} {beyond:8.1f} {nets[name]['vias']:6d}")
-            if beyond > 0.0:
-                failures.append(f"{name}: {beyond:.1f} um off {'/'.join(TRUNK_LAYERS)} beyond pin access")
+                         + f" {access:8.1f} {beyond:8.3f} {exceptions:6d} {nets[name]['vias']:6d}")
+            if exceptions:
+                exception_total += exceptions
+                exception_length += beyond
+                failures.append(f"{name}: {exceptions} segments, {beyond:.3f} um, off {'/'.join(TRUNK_LAYERS)} beyond pin access")
     lines.append("")
     lines.append("Leaf nets, wire in um by layer")
     lines.append(" ".join(f"{layer:>8}" for layer in layers))
@@ -320,6 +319,7 @@ def main():
     lines.append("")
     for clock in options.clock:
         lines.append(f"{clock}: {counts[clock, 'trunk']} nets above the leaves, {counts[clock, 'leaf']} leaf nets")
+    lines.append(f"exceptions: {exception_total} segments, {exception_length:.3f} um, on nets above the leaves")
     for name in empty:
         failures.append(f"{name}: no wire")
     for clock in options.clock:
