@@ -463,8 +463,8 @@ netlist, GDS, SPEF the change's cells connected in metal, and only the nets
 The views of release 1.6 are in ``build/eco/handoff/``, with the file names
 and writers of the base, written from the changed database: the netlist,
 DEF, GDS and SPEF, the timing models of each corner, the standalone SDC of
-each grade and mode, the LEF, the scan chain file and the spare list with
-the used cells marked.
+each grade and mode, the LEF, the scan chain file, the clock layer report of
+the changed DEF and the spare list with the used cells marked.
 The change is drawn on twelve mask layers, M2 to M7 and V1 to V6, which
 ``changed_layers.txt`` of the hand-off lists with the shapes added and
 removed; M1, M8, M9, V7 to V9 and every base layer are release 1.5.1's.

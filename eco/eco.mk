@@ -94,8 +94,14 @@ $(ECO_HANDOFF_SDCS) &: $(call stamp,eco-handoff,flow/handoff.tcl $(SDC) $(LAYOUT
 	  done; \
 	done
 
+# The clock layer report of the change's DEF, the hand-off's report on M6 and M7.
+$(ECO_HANDOFF_DIR)/clock_layers.rpt: $(call stamp,change-clock-layers,scripts/clock_layers.py) $(CHANGE_DEF)
+	mkdir -p $(ECO_HANDOFF_DIR)
+	$(CLOCK_LAYERS) --def $(CHANGE_DEF) --report $@.new > /dev/null || { tail -20 $@.new; exit 1; }
+	mv $@.new $@
+
 change-handoff: $(foreach corner,$(HANDOFF_CORNERS),$(ECO_HANDOFF_DIR)/otoro_srg_$(corner).lib) \
-  $(ECO_HANDOFF_SDCS) $(CHANGE_GDS) $(FINAL_SCAN_CHAINS)
+  $(ECO_HANDOFF_SDCS) $(CHANGE_GDS) $(FINAL_SCAN_CHAINS) $(ECO_HANDOFF_DIR)/clock_layers.rpt
 	cp $(CHANGE_DATABASE) $(ECO_HANDOFF_DIR)/otoro_srg.odb
 	cp $(CHANGE_DEF) $(ECO_HANDOFF_DIR)/otoro_srg.def
 	cp $(CHANGE_GDS) $(ECO_HANDOFF_DIR)/otoro_srg.gds
@@ -111,7 +117,7 @@ change-picture: $(ECO_DIR)/change.png
 # The checks of the base that the change can move, run on its database, DEF, netlist
 # and patched RTL. Placement is the base's, so the utilization check reads the base's
 # placed DEF as before.
-CHANGE_CHECKS_DIR := $(CHECKS_DIR)/change
+CHANGE_CHECKS_DIR := $(BUILD)/checks/change
 ECO_RTL := $(addprefix $(ECO_DIR)/,$(filter rtl/%,$(RTL)))
 
 .PHONY: checks-change check-change-scan check-change-reset check-change-hold check-change-ports \
@@ -135,11 +141,8 @@ check-change-hold: $(CHANGE_DATABASE)
 check-change-ports: $(CHANGE_DATABASE)
 	$(MAKE) --no-print-directory check-port-paths TREE_DATABASE=$(CHANGE_DATABASE) BUILD=$(BUILD)
 
-check-change-clock-layers: $(CHANGE_DEF)
-	mkdir -p $(CHANGE_CHECKS_DIR)
-	$(CLOCK_LAYERS) --def $(CHANGE_DEF) --report $(CHANGE_CHECKS_DIR)/clock_layers.rpt > /dev/null \
-	  || { tail -20 $(CHANGE_CHECKS_DIR)/clock_layers.rpt; exit 1; }
-	tail -4 $(CHANGE_CHECKS_DIR)/clock_layers.rpt
+check-change-clock-layers: $(ECO_HANDOFF_DIR)/clock_layers.rpt
+	tail -4 $<
 
 check-change-hops: $(CHANGE_DATABASE)
 	$(call hops_report,$(CHANGE_DATABASE),FF,$(CHANGE_CHECKS_DIR)/hops/routed_FF.csv,HOPS_ROUTED=1)
