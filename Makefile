@@ -121,7 +121,9 @@ SIGNOFF_DIR := $(BUILD)/signoff
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_FLAGS ?=
 
-# Both grades run even when the first fails, so that one run shows every miss.
+# Both grades run even when the first fails, so that one run shows every miss. The
+# sign-off runs sit on a line of their own without $(MAKE), so that make -n only
+# prints them; their status is kept for the end.
 # signoff judges release 1.6, and signoff-base release 1.5.1, its start.
 signoff: all
 	$(FLOORPLAN_CHECK)
@@ -131,8 +133,9 @@ signoff: all
 	status=0; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(CONFIG_900) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) check-change-hops-spef HOPS_SPEF_DIR=$(SIGNOFF_DIR)/$(TOP)_eco/parasitics || status=1; \
-	exit $$status
+	mkdir -p $(SIGNOFF_DIR); echo $$status > $(SIGNOFF_DIR)/status
+	$(MAKE) check-change-hops-spef HOPS_SPEF_DIR=$(SIGNOFF_DIR)/$(TOP)_eco/parasitics
+	exit $$(cat $(SIGNOFF_DIR)/status)
 
 signoff-base: synth layout equivalence handoff
 	$(FLOORPLAN_CHECK)
@@ -141,8 +144,9 @@ signoff-base: synth layout equivalence handoff
 	status=0; \
 	signoff run $(BASE_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(BASE_CONFIG_900) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) scan-hops-spef HOPS_SPEF_DIR=$(SIGNOFF_DIR)/$(TOP)/parasitics || status=1; \
-	exit $$status
+	mkdir -p $(SIGNOFF_DIR); echo $$status > $(SIGNOFF_DIR)/status
+	$(MAKE) scan-hops-spef HOPS_SPEF_DIR=$(SIGNOFF_DIR)/$(TOP)/parasitics
+	exit $$(cat $(SIGNOFF_DIR)/status)
 
 # CI
 # The flow runs through detailed placement and scan stitching. Its gates and the
