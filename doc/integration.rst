@@ -611,14 +611,14 @@ registers from its clock pin:
 ========= ============== ==============
 Corner    ``core_clk``   ``fab_clk``
 ========= ============== ==============
-SS        342 ps         354 ps
-TT        252 ps         251 ps
-FF        205 ps         194 ps
+SS        342.0 ps       357.9 ps
+TT        252.8 ps       253.9 ps
+FF        206.2 ps       197.3 ps
 ========= ============== ==============
 
-These are the mean arrivals that sign-off measured on the layout of release
-1.3 (run signoff-1.3). Release 1.2 measured 333, 245 and 199 ps for
-``core_clk`` and 357, 253 and 196 ps for ``fab_clk``.
+These are the mean arrivals that sign-off measured on the released layout,
+release 1.6, which keeps release 1.5's clock trees and placement, the same
+under the 850 MHz and the 900 MHz configuration (run checks-1.6).
 
 Resets
 ------
