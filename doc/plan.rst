@@ -812,7 +812,9 @@ routed on M6 and M7 only, with M6 along the strip and M7 branches down into
 the band and the data channels. Leaf nets, which reach register and macro
 clock pins, use the lower layers. The flow assigns the layer range to each
 non-leaf net after the tree is built, and a report lists every non-leaf clock
-net with its wire on each layer. ``fab_clk`` gets its own small tree at the
+net with its wire on each layer. Any wire of such a net off M6 and M7 that
+is neither a via nor pin access is an exception, however short, and the
+report fails on one. ``fab_clk`` gets its own small tree at the
 west end under the same rule.
 
 Registers on port paths must stay within 5% of the period of the mean clock
@@ -1057,9 +1059,10 @@ layout:
 - Sign-off's timer holds an unused spare gate's output at 0 in shift mode, so
   it leaves the hops into and out of the spare flops untimed (run
   spares-1.5). ``check-scan-hops`` in ``make checks`` stands in for it. It
-  holds every shift hop of the routed database at FF to the hold goal of
-  +5.9 ps and names the spare hops, and its bad input, a bound of 10 ps,
-  must fail on the spare hops.
+  holds every shift hop of the routed database to the hold goals, +5.9 ps at
+  FF and +8.7 ps at SS, on the layout's extraction and on sign-off's
+  parasitics, and names the spare hops. Its bad inputs, a bound of 10 ps at
+  FF and a written spare hop of +8.2 ps at SS, must fail on the spare hops.
 - The SDC's one-period bound on spare flop outputs in the functional modes
   picks each spare flop by its clock gate's enable. A flop whose gate enable
   is on its cluster's tie net is bounded, and a flop whose gate a change has

@@ -421,3 +421,13 @@ figures of the last recorded sign-off run.
      - 0
      - 39,865 cells, none added or moved
      - 27,349
+   * - `checks-1.6 <checks-1.6.rst>`_
+     - 096ee08, 35580c3 (build from an empty folder at 31df633)
+     - release 1.6 rebuilt; the clock layer report with every segment off M6 and M7 counted (0 exceptions) and the shift hops at FF and SS (spare hops +8.9 ps at FF, +23.8 ps at SS at the least); sign-off at 850 MHz and at 900 MHz again
+     - +95.0 (850 MHz), +30.0 (900 MHz); SIGNOFF PASS under both
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 39,865 cells, none added or moved
+     - 27,349

@@ -62,7 +62,7 @@ commands name the commit, because a new clone may not carry the release tags.
 | 1.4 | 0c90c34 (`release-1.4`), flow, checks and RTL of 7029da6 | `git checkout 7029da6 && make signoff` (both grades) | trial-900, closure-900, signoff-1.4, release-1.4 | `build/handoff/` |
 | 1.5 | 2b95f6d (`release-1.5`), flow, checks and RTL of 1368bf0 | `git checkout 1368bf0 && make signoff` (both grades) | outputs-1.5, spares-1.5, signoff-1.5, rehearsal-1.5, release-1.5 | `build/handoff/` |
 | 1.5.1 | 56dc285 (`release-1.5.1`), flow, checks and RTL of e6f61a7 | `git checkout e6f61a7 && make signoff` (both grades) | signoff-1.5.1, release-1.5.1 | `build/handoff/` |
-| 1.6 | d2f0c4e (`release-1.6`), flow, checks and patches of 5747ff4; on release 1.5.1 | `git checkout 5747ff4 && make signoff` (both grades: release 1.5.1, the change, its checks and proofs, then sign-off of the change; `make signoff-base` signs off release 1.5.1) | bench-1.6, change-1.6, proofs-1.6, signoff-1.6, release-1.6 | `build/eco/handoff/` |
+| 1.6 | d2f0c4e (`release-1.6`), flow, checks and patches of 5747ff4; on release 1.5.1 | `git checkout 5747ff4 && make signoff` (both grades: release 1.5.1, the change, its checks and proofs, then sign-off of the change; `make signoff-base` signs off release 1.5.1) | bench-1.6, change-1.6, proofs-1.6, signoff-1.6, release-1.6, checks-1.6 | `build/eco/handoff/` |
 
 Release 1.1's LEF, which is byte-equal to release 1.0's, is kept as the
 block's released abstract in `handoff/otoro_srg.lef` (integration notes,
@@ -90,10 +90,12 @@ Open and known:
   `tb/pending`);
 - sign-off's timer holds each unused spare gate's output at 0 in shift mode
   too, where `scan_en` is free, so sign-off does not time the shift hops into
-  and out of the spare flops. `check-scan-hops` in `make checks` stands in:
-  it holds every shift hop at FF to the hold goal of +5.9 ps and gives the
-  spare hops +9.4 ps (into) and +8.7 ps (out of) on the layout's extraction,
-  +8.9 and +8.3 ps on sign-off's parasitics (run signoff-1.5.1);
+  and out of the spare flops. `check-scan-hops` in `make checks`, and
+  `check-change-hops` in `make checks-change` on release 1.6, stand in: they
+  hold every shift hop to the hold goals, +5.9 ps at FF and +8.7 ps at SS.
+  On release 1.6 the spare hops read +9.4 ps (into) and +11.2 ps (out of) at
+  FF and +23.4 and +25.8 ps at SS on the layout's extraction, and +8.9,
+  +10.2, +23.8 and +26.3 ps on sign-off's parasitics (run checks-1.6);
 - the plan's spare NAND2xp5 and XOR2xp5 reach 117.2 and 143.8 ps at SS into
   25 um and the heaviest spare input, over the 100 ps limit; they carry 18.6
   and 12.7 um within it, which the hand-off spare list gives for every
@@ -152,7 +154,7 @@ on 7029da6) where they moved.
 | Target | Specification | Release 1.5.1, 850 MHz | Release 1.5.1, 900 MHz | Release 1.4, 850 / 900 MHz |
 |---|---|---|---|---|
 | Setup, SS 0.63 V 100 C, aging and OCV | met at each grade; release goal +20 ps at 850 MHz, +10 ps at 900 MHz | +96.7 ps (func); outputs +149.2 ps; shift +4,669 ps | +31.7 ps (func); outputs +84.2 ps; shift +4,669 ps | +91.4 / +26.4 ps; shift +4,542 ps |
-| Hold, SS and FF, no aging, func and shift | met; release goal +5.9 ps at FF, +8.7 ps at SS | +7.6 ps at FF, +13.5 ps at SS | +7.6 ps at FF, +13.5 ps at SS | +7.8 ps at FF, +14.8 ps at SS |
+| Hold, SS and FF, no aging, func and shift | met; release goal +5.9 ps at FF, +8.7 ps at SS | +7.6 ps at FF, +13.5 ps at SS; shift hops of the spare flops, which sign-off does not time: +9.4 / +8.7 ps at FF, +23.4 / +25.8 ps at SS, into / out of (`check-scan-hops`, run checks-1.6) | +7.6 ps at FF, +13.5 ps at SS; spare hops as at 850 MHz | +7.8 ps at FF, +14.8 ps at SS |
 | Hold buffers | release goal: at most 600 on the data return and SRAM inputs, 2,200 in all | 135 on the data return, 0 on SRAM inputs, 990 in all | same database | 334, 0, 1,128 |
 | Utilization, placed | utilization check: at most 56%; floorplan check: within 3 points of 52% on the detailed placement DEF | 55.8%; **55.81%, floorplan bound missed** (listed in `tb/pending`) | same | 55.6%; 55.57% |
 | Utilization, floorplan and routed | 52% at RTL freeze | 53.2% at the floorplan, 56.8% routed | same | 53.2%, 56.5% |
@@ -168,7 +170,7 @@ on 7029da6) where they moved.
 | Outline | about 5:1 at 52% utilization; die 29,284 to 29,285 um2 | die 374.004 x 78.300 um (29,284.5 um2), core 369.684 x 73.980 um | same | same |
 | Edges | link north, cache south, control west | floorplan check's edges pass on the placed and routed DEF; pins copied from the released abstract | same | same |
 | Layers | signals M1 to M7, power M8 and M9 | no signal above M7; M9 straps and M8 straps on every cell rail | same | same |
-| Non-leaf clock nets on M6 and M7 | no exception | clock layer check passes | same | same |
+| Non-leaf clock nets on M6 and M7 | no exception | no exception: 0 segments off M6 and M7 but vias and pin access on the 402 nets above the leaves (379 of `core_clk`, 23 of `fab_clk`), every other segment counted however short (run checks-1.6) | same | clock layer check passed with segments of up to 0.2 um between vias allowed |
 | Static IR drop | 2% per rail (1.5% inside the block) | 0.57% | 0.59% | 0.57% / 0.59% |
 | Power | workload; release goal at most 83.2 mW at 850 MHz, 88.0 mW at 900 MHz | 83.14 mW | 86.08 mW | 82.72 / 85.64 mW |
 | Snoop rate | 1,000 per 1,000 cycles | 1,000 | 1,000 | 1,000 |
@@ -188,7 +190,8 @@ release 1.5.1's; the change's figures from run change-1.6:
 | Target | Specification | Release 1.6, 850 MHz | Release 1.6, 900 MHz | Release 1.5.1, 850 / 900 MHz |
 |---|---|---|---|---|
 | Setup, SS, func | goal +20 ps at 850 MHz, +10 ps at 900 MHz | +95.0 ps; outputs +141.0 ps | +30.0 ps; outputs +76.0 ps | +96.7 / +31.7 ps; outputs +149.2 / +84.2 ps |
-| Hold, FF and SS, func and shift | goal +5.9 ps at FF, +8.7 ps at SS | +7.6 ps at FF, +11.7 ps at SS | +7.6 ps at FF, +11.7 ps at SS | +7.6 / +13.5 ps |
+| Hold, FF and SS, func and shift | goal +5.9 ps at FF, +8.7 ps at SS | +7.6 ps at FF, +11.7 ps at SS; shift hops of the spare flops +9.4 / +11.2 ps at FF, +23.4 / +25.8 ps at SS, into / out of (`check-change-hops`, run checks-1.6) | +7.6 ps at FF, +11.7 ps at SS; spare hops as at 850 MHz | +7.6 / +13.5 ps |
+| Non-leaf clock nets on M6 and M7 | no exception | no exception: 0 segments off M6 and M7 but vias and pin access on the 402 nets above the leaves (`check-change-clock-layers`, run checks-1.6) | same | none |
 | Frozen base layers, pins, outline | metal and vias alone | 0 changes in each (sign-off `frozen`); 0 cells added, removed, resized or moved | same | (start) |
 | Cell area, die | nothing added; die unchanged | 6,365.61342 um2 (goal at most 6,365.614); die 29,284.5 um2 | same | 6,365.61342 um2; 29,284.5 um2 |
 | Power | goal at most 83.2 mW / 88.0 mW | 83.14 mW | 86.08 mW | 83.14 / 86.08 mW |
@@ -217,7 +220,9 @@ The project's own checks (`make checks`) cover what the sign-off command does
 not measure: the scan shift through every chain of the hand-off netlist, the
 four-state reset run, the SLVT share, the utilization, the floorplan check of
 the placed DEF (with its utilization bound) and of the routed DEF, the clock
-latency report, the non-leaf clock layer report, the hand-off timing models
+latency report, the non-leaf clock layer report (every segment off M6 and
+M7 but vias and pin access is an exception), the shift hops of every scan
+flop at FF and at SS, the hand-off timing models
 and abstract against the routed block, the hold buffers by class with the
 release's bounds, the loads of the HB hold cells, the port paths into the
 memories, the area added after placement and the spare check (cluster
@@ -245,10 +250,10 @@ Python 3 and the ASAP7 platform under `$FLOW_HOME`. All tool commands live in
 | `make tree-report` | on the database after the clock tree and hold repair: the port path check, the hold buffers by class, the worst functional paths and each group's clock arrival (`make check-port-paths-bad` shows the port path check failing; `TREE_SPEF_DIR` reads sign-off's parasitics of a routed database) |
 | `make model` | the three Murphi protocol models (outside CI, needs rumur); `make model-races` checks that the write-back model finds the stale row with release 1.0's hold, a hold from the skid register alone and one without the pin term |
 | `make check-spares` | the spare check on the routed DEF (`check-spares-placed` on the placed DEF, `check-spares-bad` on its three bad inputs); `make spare-list` writes `build/handoff/spare_cells.txt`, with the wire each master drives within 100 ps at SS |
-| `make check-scan-hops` | every shift hop of the routed database held to +5.9 ps of hold at FF, with the spare hops named (`check-scan-hops-bad` at 10 ps; `scan-hops-spef HOPS_SPEF=...` on another extraction) |
+| `make check-scan-hops` | every shift hop of the routed database held to the hold goals, +5.9 ps at FF and +8.7 ps at SS, on the layout's extraction, with the spare hops named (`check-scan-hops-bad` at 10 ps at FF; `check-scan-hops-ss-bad` on `tests/cases/scan_hops_ss_bad.csv`, a spare hop of +8.2 ps; `scan-hops-spef HOPS_SPEF_DIR=...` and `check-change-hops-spef` on a sign-off run's parasitics folder, which `make signoff` runs) |
 | `make gds-layers` | the mask layers in which `GDS_CHANGED` differs from `GDS_BASE`, failing on a base layer or a moved cell (`gds-layers-bad`) |
 | `make output-report` | each output group's worst setup slack at SS on sign-off's parasitics, with the budgets read as sign-off reads them and as the router did (`AREA_SIGNOFF_DIR`, `AREA_OUT`) |
 | `make change-all` | release 1.6's change on a copy of the routed database, its reference for equivalence, GDS, hand-off views in `build/eco/handoff/`, picture, spare list with the used cells and changed mask layers; `make checks-change` runs the project's checks on it; `make eco-bench` runs the patched bench; `make bit-clear-open` proves the patched RTL equal to release 1.5.1's with no write carrying bit 31 (Yosys and SBY, with both bad forms); `make equivalence-change` and `make bit-clear-proof` are the equivalence checker's forms of the project's proofs (both undecided) |
-| `make signoff` | everything, the project's own checks on release 1.5.1 and on the change, then the whole sign-off of release 1.6 at 850 MHz and at 900 MHz; `make signoff-base` signs off release 1.5.1 |
+| `make signoff` | everything, the project's own checks on release 1.5.1 and on the change, then the whole sign-off of release 1.6 at 850 MHz and at 900 MHz and the change's shift hops on its sign-off parasitics; `make signoff-base` signs off release 1.5.1 |
 
 The test command is `make ci`.
