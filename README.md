@@ -120,6 +120,13 @@ Open and known:
 - mutants survive inside the bars (27 or 28 of 30 and 19 of 20 caught,
   as the check's draw sets mutants aside), each of the same four as in release
   1.1, with the reason no port sequence shows it (plan, Verification);
+- the testbench's cache model does not make the whole recomputation that the
+  interface asks of a cache at a pull handshake (Pulls and data). It builds a
+  repair update at the repair pull's handshake and keeps it unchanged while
+  it waits, and at a later pull for the line it withdraws only a waiting
+  upgrade, an eviction or a WBB allocate, not another waiting state change.
+  No directed case makes a repair or a state change wait across a pull for
+  its line, and whether a random run meets that case is not known;
 - when an eviction beat waits in the input stage behind the skid register's
   beat, the end of its hold is not visible at the ports, and the testbench
   checks only its first two cycles there (design review G-2);
