@@ -146,5 +146,20 @@ even under ``-n``. The 850 MHz run passed again on the same build, with the
 same verdict. The 900 MHz run was stopped, which left its output folder
 emptied. The Makefile now keeps the sign-off runs on a line without
 ``$(MAKE)``, so ``make -n signoff`` only prints them. The 900 MHz verdict
-above is from the first run's log. The run was made again at the final
-commit (below).
+above is from the first run's log. The 900 MHz run was then made again on
+the same build at 8a6cb19 (``signoff run signoff/otoro_srg_eco_900.toml``,
+about 25 minutes)::
+
+    PASS  goals        14 of 14 items passed, 0 s
+    PASS  record       35 of 35 items passed, 0 s
+    SIGNOFF PASS otoro_srg_eco_900: 31 passed; not applicable: antenna, levels, faults
+
+Its figures are those above.
+
+CI
+--
+
+``.ci/run`` ran on a clean clone of 8a6cb19 with an empty HOME and passed in
+about 13 minutes. ``clock-layers-step-bad`` and ``check-scan-hops-ss-bad``
+reject their bad inputs as expected. The only make error in the log is the
+expected one from ``layout-check-bad``.
